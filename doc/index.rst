@@ -1,0 +1,9 @@
+SIENA-ACQ
+=========
+
+.. toctree::
+   :maxdepth: 2
+
+   plan
+   interface
+   design_review

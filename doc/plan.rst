@@ -1,0 +1,905 @@
+SIENA-ACQ specification
+=======================
+
+SIENA-ACQ finds the preamble of an 802.15.4ab UWB frame in the samples of the
+receive ADC and reports the first-path lag, its magnitude and the carrier drift
+to the MAC. It is built in IHP SG13G2 and runs on one clock of 99.84 MHz
+(10.016 ns, a fifth of the 499.2 MHz chip rate). The top level (``siena_acq``)
+holds the RF team's ADC as a black box, the capture unit, a sample history of
+six SRAMs, a symbol accumulator of ten SRAMs, the replay scheduler, the
+candidate merge, the register port and the frame controller. Four identical
+correlator slices (``siena_slice``) are hardened partitions and get their
+samples from a 120-bit broadcast.
+
+An acquisition has three phases. In the coarse phase we sum the preamble
+symbol by symbol into short blocks and correlate each block against all 508
+lags, adding the power of each lag over the blocks. In the search the largest
+lag sum gives the peak, and each slice looks back from the peak for the
+earliest lag that is still strong enough. In the fine phase we replay 48 stored
+symbols and correlate four lags around that candidate coherently under four
+carrier-drift hypotheses. The ports and registers are specified in the
+SIENA-ACQ interface document, and the findings of the design review in the
+Design review document.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - unit
+     - instance
+     - function
+   * - ``capture``
+     - ``u_capture``
+     - ADC capture register (next to the ADC), sample and chip counters,
+       history write port, ADC configuration launch register
+   * - ``history``
+     - ``u_history``
+     - six 1,024 x 64 single-port banks, written circularly
+   * - ``symbol_accumulator``
+     - ``u_accum``
+     - two sets of five 256 x 32 two-port banks and three flip-flop words per
+       set, read-modify-write by chip position
+   * - ``replay_scheduler``
+     - ``u_replay``
+     - pass sequencing, source select and the broadcast pipeline
+   * - ``candidate_merge``
+     - ``u_merge``
+     - global peak, threshold, first-path choice, result register
+   * - ``register_port``
+     - ``u_regs``
+     - request/acknowledge port, registers, slice configuration writes,
+       cycle counters
+   * - ``acquisition_control``
+     - ``u_control``
+     - frame state machine from trigger to result
+   * - ``siena_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - E lag engines, code window, rotator, lag-sum unit and one
+       256 x 32 single-port SRAM
+
+Inside a slice the instances are ``u_code`` (``code_window``),
+``gen_engine[e].u_engine`` (``lag_engine``), ``u_rotator``
+(``symbol_rotator``), ``u_lag_sum`` (``lag_sum_unit``), ``u_control``
+(``slice_control``), ``u_ram`` (``slice_ram``) and ``u_reset_sync``. Every
+SRAM sits behind its wrapper (``history_ram``, ``accum_ram``, ``slice_ram``)
+whose macro instance is ``u_sram``, with the BIST inputs tied off,
+``A_DLY``/``B_DLY`` tied to 1 and the bit mask all ones. The package
+``siena_pkg`` holds ``ENGINES`` (E), ``PASSES`` and ``BLOCK_SYMBOLS`` and the
+other shared constants, and the slice takes ``ENGINES`` from it without an
+override.
+
+Signal processing
+-----------------
+
+Everything below is bit-exact. The reference model and the RTL must agree on
+every value that reaches a port or a register.
+
+Samples and chips
+~~~~~~~~~~~~~~~~~
+
+The ADC delivers one 60-bit word a cycle holding five complex samples. Lane j
+(0 to 4) sits in bits [12j+11:12j], with I in bits [12j+5:12j] and Q in bits
+[12j+11:12j+6], each a 6-bit two's complement number. Lane 0 is the earliest
+sample.
+
+The ADC word registered on the same edge as the ``trig_sof`` pulse is word 0.
+Sample s = 5w + j is lane j of word w, its chip position is s mod 508 and its
+symbol is s div 508. Every lag is therefore counted from the trigger.
+
+The code has 127 entries c[m], each -1, 0 or +1, written over the register
+port. The reference r[n], n = 0 to 507, is c[n/4] where n mod 4 = 0 and zero
+elsewhere. The correlation of a 508-sample block x at lag L is
+
+::
+
+   y(L) = sum over q of x[q] * r[(q - L) mod 508],
+
+so a path at lag L means that received chip q carries r[(q - L) mod 508]. All
+lag arithmetic is modulo 508.
+
+Coarse phase
+~~~~~~~~~~~~
+
+With E = ``ENGINES``, a slice needs P = ceil(127/E) passes to cover its lags,
+and a block is B = P + 1 symbols long. N = ``COARSE_BLOCKS`` (1 to 15) blocks
+are accumulated. Block k holds symbols kB to kB + B - 1, and accumulator set
+k mod 2 collects A_k[q], the sum over the block's symbols of the sample at chip
+q (I and Q in separate 16-bit fields). The first symbol of a block writes and
+the later ones add.
+
+Once block k is complete it is replayed P times to all slices. A pass is 102
+words, and word t (0 to 101) carries chips 5t to 5t + 4 in lanes 0 to 4, with
+zero in lanes 3 and 4 of word 101. The broadcast value of an accumulated sample
+is sat12(A) = clamp(A, -2048, 2047).
+
+In pass j (0 to P - 1), engine e of slice s holds lag L = 127s + jE + e. An
+engine with jE + e >= 127 is masked and updates nothing. The engine forms the
+20-bit signed sums yI and yQ of the correlation above, and the slice adds its
+power term
+
+::
+
+   pw = (yI*yI + yQ*yQ) >> 8   (floor, unsigned, 32 bits)
+
+into the lag sum S[L], a 32-bit unsigned word in the slice SRAM. Block 0 writes
+S = pw and later blocks write S = min(2^32 - 1, S + pw).
+
+Search
+~~~~~~
+
+Each slice reports its peak, the lag with the largest S (the lowest lag on a
+tie). The merge takes the global peak p as the slice peak with the largest sum
+(the lowest slice index on a tie), and peak_sum = S[p]. The frame has found a
+preamble if peak_sum > ``PEAK_MIN``. Otherwise the result is reported at once
+and no fine pass runs.
+
+The threshold is thr = (peak_sum * RATIO) >> 8, where RATIO =
+``THRESHOLD_RATIO`` (64 means 0.25). With W = ``SEARCH_WINDOW`` and the
+distance d(L) = (p - L) mod 508, each slice reports, from its own 127 lags, the
+lag with S[L] >= thr and d(L) <= W that has the largest d(L), or none. The
+first-path slice is the one whose candidate has the largest d. The slice of p
+always has a candidate (d = 0) because RATIO < 256.
+
+For example, with W = 64 and the global peak at lag 20 in slice 0, a path
+28 chips earlier sits at lag 500 in slice 3 with d = 28. Slice 3 reports 500
+and wins, although 500 is the larger number.
+
+Fine phase
+~~~~~~~~~~
+
+The fine pass replays history words F - 4877 to F - 1 (F is defined under
+History below), 4,877 words at five samples a cycle without a stall. Replay
+sample u = 5 * (word - (F - 4877)) + lane runs from 0 to 24,384, and window n
+= u div 508 (n = 0 to 47) holds samples 508n to 508n + 507. Sample 24,384
+(lane 4 of the last word) is in no window. All four lags share these windows,
+and because the preamble repeats, each window's cyclic correlation equals a
+whole symbol's.
+
+A slice with a candidate c runs lags L_k = (c - 1 + k) mod 508 on engines 0 to
+3 (k = 0 to 3), and its other engines are gated off. Engine k forms the window
+sums, I and Q alike,
+
+::
+
+   sI(k,n) = sum over u in window n of xI[u] * r[(chip(u) - L_k) mod 508],
+
+where chip(u) is the chip position of replay sample u.
+
+There are four drift hypotheses h = 0 to 3 with
+
+::
+
+   step_h = (centre + (2h - 3) * spacing) mod 2^16.
+
+The phase of window n is ph(h,n) = (n * step_h) mod 2^16 and the table index
+is i = ph >> 8. The phasor is C[i] = round(511 cos(2 pi i / 256)) and S[i] =
+round(511 sin(2 pi i / 256)), rounded to the nearest integer (no entry falls
+on a half). The rotated sum
+
+::
+
+   rI = sI*C - sQ*S,   rQ = sI*S + sQ*C
+
+is added into the 32-bit two's complement accumulator a(k,h), which starts at
+zero, for n = 0 to 47. After the last window the slice forms
+
+::
+
+   Pw(k,h) = min(2^32 - 1, (aI >>> 12)^2 + (aQ >>> 12)^2)
+
+with an arithmetic shift. It scans h = 0 to 3 (outer) and k = 0 to 3 (inner),
+keeping the first strictly larger Pw, which gives h* and Pmax. With thr_f =
+(Pmax * RATIO) >> 8, k_r is the lowest k with Pw(k,h*) >= thr_f. The slice
+result is lag L_k_r, drift step_h* (16 bits) and magnitude Pw(k_r,h*).
+
+Note that the fine threshold compares power, as the coarse search does, so the
+ratio means the same thing in both phases. A skirt at lag 199 with 0.4 of the
+amplitude of a path at lag 200 has 0.16 of its power, and at a ratio of 0.25
+the fine pass keeps lag 200. An amplitude rule would pick 199, one chip early.
+
+``FINE_PASSES`` (1 to 4) passes run over the same words. Pass 0 uses centre =
+``DRIFT_CENTRE`` and spacing = ``DRIFT_SPACING``. After each pass the slice
+sets centre = step_h* and spacing = spacing >> 1 (16-bit logical shift) for the
+next one, and keeps its candidate. The last pass gives the result.
+
+Result
+~~~~~~
+
+If a preamble was found, the result is the first-path slice's result from the
+last fine pass, with found = 1. If not, found = 0, lag = 0, drift = 0 and the
+magnitude is peak_sum. One result is reported per accepted trigger. The field
+layout is in the interface document (section Result port).
+
+Schedule and sizes
+------------------
+
+Coarse schedule
+~~~~~~~~~~~~~~~
+
+A symbol lasts 508/5 = 101.6 cycles and a pass 102 cycles. The P passes of
+block k run while block k + 1 accumulates in the other set, and they must end
+before block k + 2 starts writing their own set. With B = P + 1 the replay
+needs 102P cycles out of about 101.6(P + 1), so close to one symbol is left
+over at every engine count.
+
+The slack column counts the words from the last sample of block k to the first
+sample of block k + 2, floor((508B + 1)/5), less the 102P words of replay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - E
+     - P
+     - B
+     - block (cycles)
+     - replay (cycles)
+     - slack (cycles)
+     - masked engine slots
+     - lag-sum accesses per pass
+   * - 12
+     - 11
+     - 12
+     - 1219.2
+     - 1122
+     - 97
+     - 5
+     - 24
+   * - 13
+     - 10
+     - 11
+     - 1117.6
+     - 1020
+     - 97
+     - 3
+     - 26
+   * - 14
+     - 10
+     - 11
+     - 1117.6
+     - 1020
+     - 97
+     - 13
+     - 28
+   * - 15
+     - 9
+     - 10
+     - 1016.0
+     - 918
+     - 98
+     - 8
+     - 30
+   * - 16
+     - 8
+     - 9
+     - 914.4
+     - 816
+     - 98
+     - 1
+     - 32
+   * - 17
+     - 8
+     - 9
+     - 914.4
+     - 816
+     - 98
+     - 9
+     - 34
+   * - 18
+     - 8
+     - 9
+     - 914.4
+     - 816
+     - 98
+     - 17
+     - 36
+   * - 19
+     - 7
+     - 8
+     - 812.8
+     - 714
+     - 99
+     - 6
+     - 38
+   * - 20
+     - 7
+     - 8
+     - 812.8
+     - 714
+     - 99
+     - 13
+     - 40
+
+The replay scheduler registers the first read address of block k's first pass
+within 16 cycles of the block's last accumulator write, and the P passes follow
+back to back. The earliest start is the edge after that write, and the slack
+less two edges (95 to 97 cycles) is the most the start may lag behind it before
+block k + 2 writes into a set that is still being replayed (see Protocol
+models below). ``COARSE_BLOCK`` reaches the slices at least 4 cycles before
+the first word of the block's first pass.
+
+Fine pass
+~~~~~~~~~
+
+48 symbols are 24,384 samples, or 4,876.8 words, so a fine pass replays 4,877
+words and lane 4 of the last word is unused. Window n starts at replay word
+floor(508n/5) and lane 508n mod 5, so consecutive windows end 101 or 102 words
+apart and four of every five boundaries fall inside a word. The broadcast
+marks the boundary lane (``bc_boundary``), and each engine adds the lanes
+before it to the closing window and the rest to the next one. The boundary
+pattern is the same in every pass, because u counts from the first replayed
+word.
+
+History
+~~~~~~~
+
+The history holds 6,144 words (60.5 symbols) in six RM_IHPSG13_1P_1024x64
+banks, at address w mod 6144 for word w (bank = address div 1024, 60 of the 64
+bits used). Capture writes one word a cycle from the trigger on, for words 0 to
+F - 1, where
+
+::
+
+   F = max(4877, ceil(N * B * 508 / 5)),
+
+and then writes nothing more until the next accepted trigger. We call this the
+freeze. The second term is the end of the last coarse block, so the replay
+covers the last 48 symbols of the coarse blocks when they are longer than 48
+symbols, and the first 48 symbols otherwise. Since nothing is written after the
+freeze, every fine pass replays exactly the same words F - 4877 to F - 1.
+
+Two examples: at E = 16 with N = 4 the coarse blocks end after 36 symbols, so
+F = 4,877 and the replay is words 0 to 4,876, starting at chip 0. At E = 12
+with N = 15 they end after 180 symbols, so F = 18,288, the history has wrapped
+almost three times, and the replay is words 13,411 to 18,287, starting at chip
+507. When F > 4,877 the first replayed chip is always one of 507, 0, 1, 2 or 3.
+
+The reader-writer rule is simple. The first fine read comes no earlier than
+the cycle after the write of word F - 1, so a history read never meets a write
+and the live write is never delayed. The replay needs only 4,877 of the 6,144
+words, and because the reader never runs beside the writer, the spare 1,267
+words are not needed to keep them in different banks.
+
+Without the freeze the capture writer, still running during the fine pass,
+reaches the oldest replayed word 1,267 cycles into the first pass. From then
+on the window no longer holds the first pass's words, so every later pass
+would replay samples from beyond the preamble (at E = 16 with N = 4, the second
+pass of a 64-symbol preamble would replay about symbols 48 to 95). The history model
+below shows this.
+
+Symbol accumulator
+~~~~~~~~~~~~~~~~~~
+
+Each set has five RM_IHPSG13_2P_256x32 banks. Chip q < 505 lives in bank
+q mod 5 at address q div 5, and chips 505 to 507 live in three flip-flop words
+per set. A bank word is {Q[15:0], I[15:0]}. A word of five consecutive chips
+touches each bank at most once. At a symbol wrap a word holds chips of two
+symbols (for example 505, 506, 507, 0, 1), and keeping chips 505 to 507 in
+flip-flops means that such a word never asks one bank for two accesses. At a
+block boundary the same word also splits between the two sets by lane, and
+each lane follows the set of its own block.
+
+The update is a three-cycle read-modify-write. The address is registered, the
+bank is read on the next edge, the read data is registered on the edge after
+that, and the sum is written on the third edge. A chip comes back only one
+symbol later (101 or 102 words), far beyond the two edges between read and
+write, so a read never sees a word whose update is still in flight. The first
+symbol of a block writes without reading. The macro has no conflict handling
+for a read and a write of one word on one edge, and the schedule never produces
+one. The flip-flop words go through the same three stages, so the block's last
+write is always to chip 507, and that write marks the block complete.
+
+The replay of a completed set uses the read ports of that set only, and the
+set that accumulates uses its own ports. Replay reads follow the broadcast
+stage count below, so accumulated and stored samples reach the slices on the
+same edge after their read address.
+
+Slice SRAM and its port budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice has one RM_IHPSG13_1P_256x32 (single port). Addresses 0 to 126 hold
+the lag sums and 128 to 159 the fine accumulators, hypothesis (k,h) I at
+128 + 8k + 2h and Q at the next address.
+
+In the coarse phase the lag-sum unit updates E lag sums after each pass (a
+read and a write each, or a write alone in block 0), which is 2E accesses, at
+most 40, while the next pass runs for 102 cycles. The engines hold their sums
+for it in the meantime. After the last pass of the last block the same updates
+finish before the peak scan (127 reads) and the search scan (127 reads).
+
+In the fine phase the rotator takes the four held window sums at each window
+end, applies four phasors to each and updates the 16 accumulators, reading and
+writing I and Q of each, which makes 64 accesses. Windows end 101.6 cycles
+apart on average and never less than 101, so at least 37 cycles are left for
+the rotator's multiply and add pipeline. The first
+window writes without reading. After the last window the slice reads the 32
+words back to form the 16 powers. The two phases never overlap, so the lag-sum
+unit and the rotator never compete for the port.
+
+Broadcast pipeline
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - edge
+     - stage
+     - place
+   * - 0
+     - read address register
+     - replay scheduler
+   * - 1
+     - SRAM clocked
+     - history or accumulator bank
+   * - 2
+     - read data register row
+     - along the bank's pin edge
+   * - 3
+     - source select, central broadcast register
+     - main channel, centre
+   * - 4
+     - wing register, one per half
+     - main channel, middle of each half
+   * - 5
+     - slice input register
+     - each slice
+
+The same word reaches all four slice input registers on edge 5, and an
+assertion in the RTL checks this. The tightest stage is the one after the
+history SRAM. The bank's clock-to-output at the slow corner is 7.27 to
+7.41 ns, depending on clock slew and load. Derated by 5% this is 7.78 ns, and
+with 0.3 ns of uncertainty and about 0.19 ns of flop setup, 10.016 ns leaves
+about 1.7 ns for the wire from the bank's pins to its register row and for the
+clock skew between the two. Nothing else may sit on that path, so the row is
+placed along the pin edge and clocked with the bank. The accumulator banks'
+5.25 to 5.45 ns leaves about 3.8 ns. The later stages each span at most a
+quarter of the strip, and their slack comes from the flow's timing run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - worst slack, slow corner
+   * - bank to register row (history)
+     - *to be filled from the placement timing run*
+   * - register row to central register
+     - *to be filled from the placement timing run*
+   * - central register to wing register
+     - *to be filled from the placement timing run*
+   * - wing register to slice input
+     - *to be filled from the placement timing run*
+
+Widths and the full-scale case
+------------------------------
+
+The design review found that the lag sums wrapped at full scale (finding DR5).
+We work the worst case here: E = 12 (B = 12, the longest block), N = 15 and an
+input clipped at full scale that matches the code on all 127 nonzero chips.
+
+A 6-bit sample is at most 32 in magnitude, so an accumulated chip is at most
+12 x 32 = 384. That fits the 16-bit field with room to spare, and sat12 is
+never reached. The engine sum is then at most 127 x 384 = 48,768 for I and Q
+alike, which gives
+
+::
+
+   pw = (2 x 48,768^2) >> 8 = 18,580,608
+
+per block, and after 15 blocks S = 278,709,120. That is 6.5% of 2^32 - 1 =
+4,294,967,295, so the lag sums never saturate with this ADC. The saturating
+add stays all the same, so that a lag sum can never wrap. For comparison, the
+review's case (I = Q = 31 on 64 nonzero chips) now adds 4,428,288 a block and
+reaches 66,424,320 after 15 blocks.
+
+The fine path is bounded the same way. A window sum is at most 127 x 32 =
+4,064, and the magnitudes of C and S add up to at most 722 (361 + 361 at
+45 degrees), so a rotated term is at most 2,934,208 and 48 windows reach
+140,841,984, well inside a 32-bit signed accumulator. After the shift by 12 each component is at most
+34,386 in magnitude, so Pw is at most 2,364,793,992 and the clamp at 2^32 - 1
+is never reached either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 14 22
+
+   * - quantity
+     - worst case
+     - bits needed
+     - bits used
+   * - ADC sample
+     - -32 to 31
+     - 6
+     - 6
+   * - accumulated chip (B <= 12)
+     - 384
+     - 10 signed
+     - 16 (half an SRAM word)
+   * - coarse engine sum
+     - 48,768
+     - 17 signed
+     - 20
+   * - engine sum for any 12-bit bus
+     - 127 x 2,048 = 260,096
+     - 19 signed
+     - 20
+   * - power term per block
+     - 18,580,608
+     - 25
+     - 32
+   * - lag sum after 15 blocks
+     - 278,709,120
+     - 29
+     - 32, saturating
+   * - fine window sum
+     - 4,064
+     - 13 signed
+     - 20 (engine)
+   * - fine accumulator after 48 windows
+     - 140,841,984
+     - 29 signed
+     - 32
+   * - fine power
+     - 2,364,793,992
+     - 32
+     - 32
+
+The engines keep 20 bits, so not even a full-scale 12-bit bus can overflow
+them.
+
+Floorplan
+---------
+
+The outline is a strip of about 5:1 with its long edges north and south,
+between the RF front end (south) and the MAC and CPU subsystem (north). The
+clock, result port, register port, trigger and scan pins sit at the centre of
+the north edge. The south edge carries only the ADC's analog inputs and its
+VDDA and VSSA pins, next to the ADC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - object
+     - size (um)
+     - count
+   * - history bank, RM_IHPSG13_1P_1024x64
+     - 784.48 x 336.46
+     - 6
+   * - accumulator bank, RM_IHPSG13_2P_256x32
+     - 702.83 x 136.97
+     - 10
+   * - slice SRAM, RM_IHPSG13_1P_256x32
+     - 416.64 x 118.78
+     - 1 per slice
+   * - ADC, with its 20 um keep-out
+     - 420 x 260 (460 x 280)
+     - 1
+
+From south to north there are three rows.
+
+- South row: the three west history banks, the ADC, the three east history
+  banks. The banks are flipped so that their pins face north. The row is at
+  least 6 x 784.48 + 460 = 5,167 um long before halos. The ADC sits at
+  mid-length against the south edge with its 20 um placement keep-out and a
+  routing obstruction on every layer, its analog and supply pins facing south
+  and its digital pins facing north.
+- Main channel: the history read rows along the banks' pin edges, the capture
+  and accumulator datapaths above the ADC, and the broadcast, history write
+  and read buses (also on Metal5 over the banks), with the wing registers at
+  the middle of each half.
+- North row: two slices, the centre column, two slices. The slices of a pair
+  are separated by a plain channel of at most 25 um, and their broadcast pins
+  face the main channel. The centre column holds the two accumulator sets as
+  two stacks of five banks, facing in pairs across shared pin channels, with
+  40 um halos and a vertical channel of about 100 um between the stacks for
+  the north-edge pins, the clock root, the register port and the merge. This
+  makes it 2 x 702.83 + 4 x 40 + 100 = 1,666 um wide, and each stack is at
+  least 5 x 136.97 = 685 um tall before its channels.
+
+Utilization is the standard-cell area over the area left for standard cells,
+which is the core less the macros and their halos, the slices and the ADC
+keep-out. The targets are 52% in a slice and 50% at the top. The outline is
+fixed at RTL freeze from the first synthesis, in this order:
+
+1. The first synthesis counts cells at both levels and ``ENGINES`` is set to
+   bring the slice nearest 17,000 cells.
+2. A slice's area is its cell area / 0.52 plus its SRAM with halo, shaped to
+   the height of the north row.
+3. The north row is the four slices, the centre column and the two plain
+   channels. The south row is fixed by the macros. The longer row sets the
+   length.
+4. The main channel's height is chosen so that the top's free area is twice
+   its cell area, and the aspect ratio is checked against 5:1.
+
+The floorplan run in runs/ records the figures, and they go here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - ``ENGINES`` and slice cell count
+     - *to be filled from the first synthesis run*
+   * - top cell count (own cells)
+     - *to be filled from the first synthesis run*
+   * - slice outline
+     - *to be filled from the floorplan run*
+   * - block outline
+     - *to be filled from the floorplan run*
+   * - utilization, slice and top
+     - *to be filled from the floorplan run*
+
+Routing layers are Metal1 to Metal5 for signals inside a slice, with its grid
+on Metal5 and TopMetal1. The top routes signals up to TopMetal1 with its grid
+on TopMetal1 and TopMetal2. Nothing is routed over the ADC.
+
+Clocking, reset and scan
+------------------------
+
+There is one clock, ``clk``, and no asynchronous clock. The tree starts at the
+north-centre pin, runs a trunk along each half and branches to the history
+banks, the slices' clock pins (their internal latency taken from their views)
+and the channel logic. The ADC's clock pin and the capture flops hang on one
+local branch, because the ADC's 0.9 ns minimum output delay at the fast corner
+leaves little room for skew. Each SRAM clock pin is balanced with its read
+data register row.
+
+Two modes are timed: functional (``scan_en`` = 0, ``scan_mode`` = 0,
+10.016 ns) and scan shift (both 1, 40 ns). Reset ``rst_n`` is asserted low and
+asynchronously, and it is released through ``reset_sync``, two flops whose
+output is bypassed by ``rst_n`` when ``scan_mode`` is 1. The top has one
+``reset_sync`` and each slice has its own on its ``rst_n`` input, which the top
+drives from the raw pin. The synchronizers' flops stay off the scan chains, so
+a shifted pattern can never clear a chain. Every other flop has an
+asynchronous active-low reset from a synchronizer.
+
+Each slice has four scan chains. At the top they are joined with the top's own
+segments into eight chains at ``scan_in[7:0]`` and ``scan_out[7:0]``, balanced
+within 10%. Clock gates (``clock_gate`` around sg13g2_slgcp_1, test enable from
+``scan_en``) stop the idle engines, the idle accumulator set's datapath, the
+rotator outside the fine phase and the history read rows outside replay.
+
+Power
+-----
+
+The static IR drop allowed is 3% per rail, and since the drops of the two
+levels add, it is split 1.5% at the top and 1.5% inside a slice (18 mV each at
+1.2 V). A slice's grid is on Metal5 and TopMetal1 with its supply pins on
+TopMetal1. The top's grid is on TopMetal1 and TopMetal2, with Metal5 straps
+over each SRAM to reach its Metal4 supply pins, and no core ring.
+
+The ADC has its own supply, VDDA and VSSA at 1.2 V, drawing 22 mA DC, which
+is 26.4 mW. Both nets are strapped on TopMetal2 from the south-edge pins
+straight to the macro's pins. The technology LEF limits DC current to
+16 mA/um on TopMetal2, so a strap needs at least 1.375 um, which the layer's
+2 um minimum width already gives, and to 10 mA per TopVia2 cut, so any via
+array on the route needs at least three cuts. The drop must stay within 12 mV
+on each rail, which allows 12 mV / 22 mA = 0.545 ohm from pin to macro. At
+0.0145 ohm per square on TopMetal2 that is 37 squares, for example a 10 um
+strap up to 370 um long, less 2.2 ohm divided by the cut count for any via
+array. The route's length, width and drop come from the power run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - width and length
+     - current density
+     - drop
+   * - VDDA
+     - *to be filled from the power run*
+     - *to be filled from the power run*
+     - *to be filled from the power run*
+   * - VSSA
+     - *to be filled from the power run*
+     - *to be filled from the power run*
+     - *to be filled from the power run*
+
+Timing budgets
+--------------
+
+Setup is checked at the slow corner (1.08 V, 125 C) with 5% OCV and 0.3 ns of
+uncertainty, and hold at the fast corner with 50 ps, in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - budget
+   * - register port and ``trig_sof``
+     - 4.0 ns input and output delay
+   * - result port
+     - 5.0 ns input and output delay, because the MAC's receiver sits across
+       the chip's spine
+   * - scan ports in shift mode
+     - 10 ns input and output delay
+   * - slice boundary, every input and output
+     - 6.0 ns outside, 3.7 ns inside, minimum 0
+   * - ADC data out
+     - 1.6 to 3.8 ns after its clock (slow), at least 0.9 ns (fast)
+   * - ADC configuration inputs
+     - 1.5 ns setup, 0.5 ns hold
+
+The slice budget adds up to 9.7 ns of the 9.716 ns left after uncertainty.
+Every slice input goes straight into a flop and every output comes straight
+from one, so the 3.7 ns inside is a short wire and a buffer. The ADC
+configuration launch register sits next to the ADC in ``u_capture``, and its
+0.5 ns hold at the fast corner may need delay cells. Flat timing with extracted
+parasitics across both levels is run by the project's own script.
+
+Protocol models
+---------------
+
+The replay rules of the history and the accumulator's read-modify-write are
+the two memory protocols of this block, so we checked them in Murphi before
+their RTL. The models are in ``model/murphi`` and ``make model`` runs them
+(rumur, outside CI). Both are scaled down to the smallest size at which the
+requests collide, and both describe the design cycle by cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - size
+     - states
+     - rules fired
+     - result
+   * - ``history_replay.m``
+     - 6 banks of 4 words, replay of 19 words, F from 19 to 42, 1 to 4 passes
+     - 8,305
+     - 33,312
+     - no error
+   * - ``accumulator.m``
+     - 18-chip symbol, 5 banks of 3 words and 3 flip-flops per set, B = 3,
+       P = 2, 1 to 6 blocks
+     - 443
+     - 890
+     - no error
+   * - ``history_replay_no_stop``
+     - as ``history_replay.m`` without the write stop
+     - 2,646 explored
+     - 10,116
+     - fails as expected
+
+Each verifier finishes in under a second. ``make model`` takes about 25
+seconds, nearly all of it compiling the generated C. The faulty variant is the
+target ``history_replay_no_stop`` in ``model/murphi``, which is expected to
+fail and is not part of ``make model``.
+
+History replay
+~~~~~~~~~~~~~~
+
+The model has the capture writer at one word a cycle, the freeze after word
+F - 1, the fine-pass reader, repeated passes, the result handshake and a new
+trigger after it. It checks that no bank is read and written in one cycle,
+that no word that a pass still has to read is overwritten, that every pass
+reads the same words in order and only words written in this frame, and that
+there is no deadlock.
+
+What we had to decide:
+
+- Six banks of four words stand for six banks of 1,024, and a replay of
+  19 words for 4,877. The replay is longer than four banks and shorter than
+  five, as in the design, so a writer running beside the reader stays five
+  words (1,267 in the design) ahead of the reader's address.
+- Word numbers are kept modulo 48, twice the history, which is enough to tell
+  a word from the one that overwrote it.
+- The scheduler sees the freeze one cycle after the write of word F - 1, the
+  earliest that the RTL can, and may then wait 0 to 2 cycles before a pass and
+  between passes. With the freeze nothing moves while it waits.
+- The reader replays the 19 newest words, which is words F - 19 to F - 1 once
+  the writer has stopped. The faulty variant therefore differs from the design
+  in the write stop alone.
+- A word counts as overwritten only if the running pass has not read it yet or
+  a later pass will read it.
+
+With the write stop there is no error. Without it the model fails (review case
+R1). The trace is a frame with F = 19 and two passes: the writer writes words 0
+to 18 and sets the freeze, the first pass starts on the next edge and replays
+words 1 to 19 because the writer has moved on by one, and in the sixth cycle
+of the pass the writer puts word 25 over word 1, which the second pass still
+needs.
+This corresponds to the 1,267 cycles described under History. The same model
+also shows that the reader never shares a bank with the writer even without
+the stop, so the stop is needed for the data and not for the ports. A single
+pass works without it. A variant that started the pass once 19 words were
+written, rather than at the freeze, also failed, so the scheduler waits for
+the freeze.
+
+Left out: sample values (only word numbers), the coarse phase (it never reads
+the history), the broadcast after the SRAM (a fixed delay), ``FINE_PASSES``
+above 4 (not allowed), and triggers while busy, which the model ignores as the
+design does (the trigger rule is enabled only when idle).
+
+Accumulator
+~~~~~~~~~~~
+
+The model has both sets with their three-stage pipelines per bank, the
+flip-flop words, the lane tables (chip, bank or flip-flop, address, set) of
+every word, the block-complete marker, and a replay scheduler that starts P
+passes of four words once a block is complete. Each word holds the block number
+modulo 4 and the count of symbols summed instead of sample values. The model
+checks that no read sees a stale value, that the first symbol of a block writes
+and the later ones add onto their own block, that a replay reads every word of
+its block with all B symbols in it, that no set is written while it is
+replayed, that no bank port is used twice and no word is read and written on
+one edge, and that there is no deadlock.
+
+What we had to decide:
+
+- An 18-chip symbol stands for 508. Eighteen is 3 modulo 5 like 508, so
+  symbols start at every lane in turn, and six blocks of three symbols put a
+  block boundary at every lane. A chip comes back every 3 or 4 words, the
+  closest that the three-cycle read-modify-write allows. At 13 chips (banks of
+  two words) the model finds a read and a write of one word on one edge, which
+  the design's 101-word distance rules out.
+- The macro has no conflict handling, so a read and a write of one word on one
+  edge is an error in the model rather than an old or a new value.
+- The flip-flop words go through the same three stages, so the block's last
+  write is chip 507 and the complete marker rides with it.
+- The first replay address comes one edge after the block's last write at the
+  earliest, and the model lets the scheduler take one more cycle. With two
+  more, the next-but-one block's first write lands on the set during its last
+  pass's final word. At this scale the slack is three words and one extra
+  cycle is all it allows, which is the slack less two edges. In the design
+  that leaves 95 to 97 cycles (table under Coarse schedule), against which we
+  set the 16-cycle start rule.
+
+Left out: sample values, ``ENGINES`` other than one pair of P and B, the
+slices, and the history.
+
+Counterexamples and tests
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The history counterexample is carried by the bench run ``phases``, which must
+contain a frame with ``FINE_PASSES`` = 4 and ``COARSE_BLOCKS`` = 15 (history
+wrapped) whose ADC words after word F - 1 are unlike the preamble, so that a
+design without the freeze reports a different result. The accumulator's margin
+is covered by an RTL assertion that no set is written while it is replayed, in
+every run with 15 blocks (``full_scale``). The design review document lists
+both.
+
+Verification
+------------
+
+The reference model in Python and the self-checking top-level testbench are
+written from this document and the interface document. The testbench feeds the
+ADC model from a package array and checks every result against expectations
+that the model writes into tests/cases/. Its twelve runs are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - covers
+   * - ``workload``
+     - back-to-back frames at the default settings, measures the fine pass
+       (``FIGURE fine_pass_cycles``, 4,877) and gives the activity for power
+   * - ``registers``
+     - every register, reset values, unmapped addresses, refused writes, W1C
+   * - ``boundary``
+     - coarse peaks at lags 126/127 and 507/0, candidates 0 and 507
+   * - ``wrap``
+     - global peak at 20 with the first path at 500
+   * - ``later_path``
+     - two paths 2 chips apart, the later one 6 dB stronger
+   * - ``full_scale``
+     - clipped full-scale preamble at 15 blocks
+   * - ``phases``
+     - drift hypotheses over several passes and history start phases
+   * - ``backpressure``
+     - ``res_ready`` held low, then released
+   * - ``retrigger``
+     - triggers during an acquisition and on the result transfer
+   * - ``no_signal``
+     - no preamble, result with found = 0
+   * - ``reset``
+     - reset in mid-traffic and an access in the first cycle after it
+   * - ``skirt``
+     - a skirt beside the first path at a ratio of 0.25
+
+The frame time (``FRAME_CYCLES``) measured by the workload run is *to be
+filled from the workload run*.

@@ -1,0 +1,39 @@
+# siena_slice: ORFS settings for synthesis and the later stages
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = siena_slice
+export DESIGN_NICKNAME = siena_slice
+
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SLICE_SRAM = RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# sources
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES ?= rtl/siena_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/slice/*.sv)
+export SDC_FILE ?= constraints/siena_slice.sdc
+
+# macros and corners
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SLICE_SRAM).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SLICE_SRAM).gds
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SLICE_SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SLICE_SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SLICE_SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+export CORNERS = slow fast
+
+# synthesis
+# ABC maps against the slow corner, where the 10.016 ns period has to close.
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 2000
+
+# floorplan and placement, read by the project's own stages
+export CORE_UTILIZATION_TARGET = 52
+export SRAM_HALO = 20
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PLACE_DENSITY = 0.60
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0

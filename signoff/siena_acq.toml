@@ -1,0 +1,62 @@
+# SIENA-ACQ top level: sign-off configuration
+include = "signoff/siena_acq.limits.toml"
+design = "designs/siena_acq.json"
+patience = 4
+
+[files]
+synth = "build/top/synth.v"
+odb = "build/top/final.odb"
+gds = "build/top/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "rx_adc"
+lef = "views/rx_adc.lef"
+lib = { slow = "views/rx_adc_slow_1p08V_125C.lib", typical = "views/rx_adc_typ_1p20V_25C.lib", fast = "views/rx_adc_fast_1p32V_m40C.lib" }
+model = ["tb/rx_adc_model.sv"]
+
+[[macro]]
+name = "siena_slice"
+lef = "build/slice/siena_slice.lef"
+gds = "build/slice/final.gds"
+lib = { slow = "build/slice/siena_slice_slow.lib", typical = "build/slice/siena_slice_typ.lib", fast = "build/slice/siena_slice_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/siena_acq.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/siena_acq.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+[[timing.analog_port]]
+name = ["adc_vin_i_p", "adc_vin_i_n", "adc_vin_q_p", "adc_vin_q_n"]
+reason = "the ADC's differential inputs go straight from the south-edge pins to the ADC"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are replaced and stitched by location after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the reset pin is asynchronous and is released through two-flop synchronizers at the top and in each slice"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "with scan_mode high the reset synchronizers pass the pin straight to every flop at the top and in the slices, and the pin is held high while a pattern shifts"

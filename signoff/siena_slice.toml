@@ -1,0 +1,56 @@
+# Correlator slice, hardened partition: sign-off configuration
+include = "signoff/siena_slice.limits.toml"
+design = "designs/siena_slice.json"
+
+[files]
+synth = "build/slice/synth.v"
+odb = "build/slice/final.odb"
+gds = "build/slice/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/siena_slice.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/siena_slice.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# slice boundary budgets: 6.0 ns of the period outside, 3.7 ns inside after uncertainty
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are replaced and stitched by location after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the reset pin is asynchronous and is released through the slice's own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "with scan_mode high the reset synchronizers pass the pin straight to every flop in the slice, and the pin is held high while a pattern shifts"
