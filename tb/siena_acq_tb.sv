@@ -449,6 +449,13 @@ module siena_acq_tb;
         check_register(8'(addr), shadow[addr], label);
   endtask
 
+  task automatic restore_reset_values();
+    for (int addr = 0; addr < 256; addr++)
+      if (is_config(8'(addr)))
+        write_register(8'(addr), reset_value(8'(addr)));
+    check_configuration("configuration restored");
+  endtask
+
   task automatic check_reset_values(input string label);
     for (int addr = 0; addr < 256; addr++)
       check_register(8'(addr), reset_value(8'(addr)), label);
@@ -713,6 +720,8 @@ module siena_acq_tb;
       if (!present)
         break;
       run_frame("workload", frame, READY_HIGH, 1'b0);
+      if (frame == 0)
+        $display("FIGURE frame_cycles %0d", raise_cycle - trigger_cycle);
     end
     if (frame == 0)
       fail($sformatf("no frames in %s/workload", case_root));
@@ -829,10 +838,7 @@ module siena_acq_tb;
     read_register(REG_CTRL, data);
 
     // back to reset values for the frames
-    for (int addr = 0; addr < 256; addr++)
-      if (is_config(8'(addr)))
-        write_register(8'(addr), reset_value(8'(addr)));
-    check_configuration("configuration restored");
+    restore_reset_values();
 
     // trigger ignored while disabled
     write_register(REG_CTRL, 32'd0);
@@ -935,6 +941,10 @@ module siena_acq_tb;
     check_status(REFUSED, FLAGS, "after a code write taken on the trigger edge");
     write_register(REG_STATUS, REFUSED);
     check_configuration("after the code write taken on the trigger edge");
+
+    // the case frames start from the reset values
+    restore_reset_values();
+    run_case_folder("registers", 0, 1'b0);
   endtask
 
   task automatic test_backpressure();
@@ -1061,7 +1071,9 @@ module siena_acq_tb;
     longint started;
     longint write_cycle;
     bit found;
+    bit present;
 
+    // The first frame is only ever cut by a reset, so its expectation is not compared.
     load_first_frame("reset");
 
     // mid-frame in the coarse phase
@@ -1154,10 +1166,13 @@ module siena_acq_tb;
     check_frame_cycles(0, 1'b0, "frame triggered right after reset");
     check_status(32'd0, ALL, "STATUS after the frame triggered right after reset");
 
-    // then a full frame passes
+    // then a full frame passes, the folder's second frame where there is one
+    load_frame("reset", 1, present);
+    if (!present)
+      load_first_frame("reset");
     apply_reset(4);
     request_held = 1'b1;
-    run_frame("reset", 0, READY_HIGH, 1'b1);
+    run_frame("reset", present ? 1 : 0, READY_HIGH, 1'b1);
   endtask
 
   // main sequence

@@ -37,3 +37,4 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.60
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
+export LEVEL_DIR = flow/slice

@@ -48,11 +48,11 @@ module code_window #(
     return 7'(wrap((JUMP_CHIPS + jump_offset(offset) - offset) / 4, ENTRIES));
   endfunction
 
-  localparam logic [6:0] JUMP_FIRST [4] = '{
-    jump_entries(0), jump_entries(1), jump_entries(2), jump_entries(3)
+  localparam logic [27:0] JUMP_FIRST = {
+    jump_entries(3), jump_entries(2), jump_entries(1), jump_entries(0)
   };
-  localparam logic [1:0] JUMP_OFFSET [4] = '{
-    2'(jump_offset(0)), 2'(jump_offset(1)), 2'(jump_offset(2)), 2'(jump_offset(3))
+  localparam logic [7:0] JUMP_OFFSET = {
+    2'(jump_offset(3)), 2'(jump_offset(2)), 2'(jump_offset(1)), 2'(jump_offset(0))
   };
   localparam logic [9:0] FILL_BACK = 10'(CHIPS - 5 * (FILLS - 1));
 
@@ -120,7 +120,6 @@ module code_window #(
     end
   end
 
-  // new chips for one shift
   // The table is read as even and odd entries, so each read port is a 64-way selection. Entry 127
   // of the odd half is entry 0, which keeps the pair (m, m + 1) one even and one odd entry.
   logic [1:0] even_entry [64];
@@ -144,6 +143,7 @@ module code_window #(
   assign first_entry = feed_first[0] ? odd_value : even_value;
   assign second_entry = feed_first[0] ? even_value : odd_value;
 
+  // new chips for one shift
   always_comb begin
     for (int o = 0; o < 4; o++) begin
       feed[o] = (feed_offset == 2'(o)) ? first_entry : 2'b00;
@@ -197,9 +197,9 @@ module code_window #(
       feed_pair <= (fill_entry == 7'(ENTRIES)) ? 6'd0 : 6'((fill_entry + 7'd1) >> 1);
       feed_offset <= 2'(3'd4 - 3'(fill_position[1:0]));
     end else if (jump) begin
-      feed_first <= add_entries(feed_first, JUMP_FIRST[feed_offset]);
-      feed_pair <= add_entries_next(feed_first, JUMP_FIRST[feed_offset]);
-      feed_offset <= JUMP_OFFSET[feed_offset];
+      feed_first <= add_entries(feed_first, JUMP_FIRST[7*feed_offset +: 7]);
+      feed_pair <= add_entries_next(feed_first, JUMP_FIRST[7*feed_offset +: 7]);
+      feed_offset <= JUMP_OFFSET[2*feed_offset +: 2];
     end else if (advance) begin
       if (feed_offset == 2'd0) begin
         feed_first <= add_entries(feed_first, 7'd2);

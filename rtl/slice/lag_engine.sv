@@ -36,23 +36,6 @@ module lag_engine #(
   output logic signed [19:0] hold_q
 );
 
-  // Each engine keeps its own copy of the stage controls, which keeps their fan-out out of the loop.
-  logic step;
-  logic restart;
-  logic close;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      step <= 1'b0;
-      restart <= 1'b0;
-      close <= 1'b0;
-    end else begin
-      step <= word_step;
-      restart <= word_restart;
-      close <= word_close;
-    end
-  end
-
   // Separate gates for the running totals and the hold register replace their load enables.
   logic stage_clk;
   logic total_clk;
@@ -64,6 +47,25 @@ module lag_engine #(
     .scan_en(scan_en),
     .gated_clk(stage_clk)
   );
+
+  // Each engine keeps its own copy of the stage controls, on its own gated clock so that the copies
+  // stay separate and their fan-out stays out of the loop. A value left over from a gated period can
+  // only disturb the totals before a pass, whose first word restarts them.
+  logic step;
+  logic restart;
+  logic close;
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= 1'b0;
+      restart <= 1'b0;
+      close <= 1'b0;
+    end else begin
+      step <= word_step;
+      restart <= word_restart;
+      close <= word_close;
+    end
+  end
 
   clock_gate u_total_gate (
     .clk(clk),

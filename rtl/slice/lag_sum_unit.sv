@@ -114,6 +114,7 @@ module lag_sum_unit #(
   logic [31:0] best_power;
   logic [39:0] product;
   logic [2:0]  product_bit;
+  logic [7:0]  ratio_left;
   logic [31:0] fine_threshold;
   logic        chosen;
 
@@ -135,6 +136,7 @@ module lag_sum_unit #(
       fine_done <= 1'b0;
       product <= '0;
       product_bit <= '0;
+      ratio_left <= '0;
     end else begin
       search_done <= 1'b0;
       fine_done <= 1'b0;
@@ -182,7 +184,8 @@ module lag_sum_unit #(
         FINE_THRESHOLD: begin
           // threshold = (best power * ratio) >> 8, one ratio bit a cycle from the top
           product_bit <= product_bit - 3'd1;
-          product <= (product << 1) + (ratio[product_bit] ? 40'(best_power) : 40'd0);
+          ratio_left <= ratio_left << 1;
+          product <= (product << 1) + (ratio_left[7] ? 40'(best_power) : 40'd0);
           if (product_bit == 3'd0) begin
             job <= FINE_RESCAN;
             count <= '0;
@@ -204,6 +207,7 @@ module lag_sum_unit #(
                 job <= FINE_THRESHOLD;
                 product <= '0;
                 product_bit <= 3'd7;
+                ratio_left <= ratio;
               end
               FINE_RESCAN: fine_done <= 1'b1;
               default: ;

@@ -236,7 +236,7 @@ module siena_slice #(
   // the window must be in place before the first word of a pass
   assert property (@(posedge clk) !((window_shift || window_jump) && window_loading));
 
-  // coarse passes start at chip 0 and fine passes at the chip of their command
+  // coarse passes start at chip 0
   assert property (@(posedge clk) !(word_valid && word_pass_start && !word_fine) || word_chip == 9'd0);
 
   code_window #(

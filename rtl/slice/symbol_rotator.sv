@@ -54,7 +54,6 @@ module symbol_rotator (
   logic [1:0]  prologue;
   logic [4:0]  rotation;
   logic [2:0]  slot;
-  logic [5:0]  window_count;
   logic        first_window;
   logic        last_window;
 
@@ -163,13 +162,13 @@ module symbol_rotator (
       prologue <= 2'd0;
       rotation <= 5'd0;
       slot <= 3'd0;
-      window_count <= 6'd0;
+      first_window <= 1'b1;
       last_window <= 1'b0;
       done <= 1'b0;
     end else begin
       done <= 1'b0;
       if (setup) begin
-        window_count <= 6'd0;
+        first_window <= 1'b1;
       end
       if (window_ready) begin
         running <= 1'b1;
@@ -182,7 +181,7 @@ module symbol_rotator (
           prologue <= prologue - 2'd1;
         end else if (rotation == 5'd16 && slot == 3'd1) begin
           running <= 1'b0;
-          window_count <= window_count + 6'd1;
+          first_window <= 1'b0;
           done <= last_window;
         end else if (slot == 3'd4) begin
           slot <= 3'd0;
@@ -194,7 +193,6 @@ module symbol_rotator (
     end
   end
 
-  assign first_window = window_count == 6'd0;
 
   // phasors
   phasor_table u_table (

@@ -1,0 +1,25 @@
+# Global placement, with the scan chains stitched in between
+
+source flow/tcl/open.tcl
+source flow/tcl/scan.tcl
+source $::env(LEVEL_DIR)/chains.tcl
+open_stage 2_floorplan
+set_dont_use $::env(DONT_USE_CELLS)
+
+# first pass
+# Wirelength only: it places the flops well enough to order the chains.
+global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+save_stage 3_1_place_gp_skip_io
+
+# scan chains
+stitch_level_chains
+save_stage 3_2_place_iop
+
+# port buffers
+# Every switching port gets its own buffer, so the budgets see a known driver and load.
+buffer_ports
+
+# second pass
+global_placement -timing_driven -routability_driven \
+  -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+save_stage 3_3_place_gp
