@@ -36,8 +36,8 @@ in the specification (section Verification), the protocol models
      - Four engines hold the four lags, and the rotator applies the four
        phasors to each held sum: 16 rotations and 64 slice SRAM accesses per
        window of at least 101 cycles, for any engine count.
-     - every run with a fine pass (``workload``, ``phases``) at the chosen
-       ``ENGINES``. No run covers 12 and 20 engines yet.
+     - every run with a fine pass at ``ENGINES`` = 12, and the model's own
+       tests of the pass schedule at 12 to 20. No RTL run covers 20 engines.
    * - DR3
      - 4,877 words hold 24,385 samples. Windows that start at each lag's own
        chip 0 give 48 windows to some lags and 47 to others (with the first
@@ -45,8 +45,11 @@ in the specification (section Verification), the protocol models
      - medium
      - 48 windows of 508 replayed samples common to all lags, each a cyclic
        correlation. The broadcast marks the boundary lane and each engine
-       splits its five-lane sum there.
-     - run ``phases`` (several history start phases, compared with the model)
+       splits its five-lane sum there. With the freeze (R1) the first replayed
+       chip can only be 507, 0, 1, 2 or 3, so chip 100 no longer occurs.
+     - run ``phases`` (start chips 507 and 2 at E = 12), ``full_scale`` (507)
+       and the others (0), compared with the model. Chips 1 and 3 are not
+       run.
    * - DR4
      - First path at lag 300, strongest path at 302. The candidate is 300, the
        fine lags are 299 to 302, and taking the best lag returns 302, two
@@ -54,7 +57,10 @@ in the specification (section Verification), the protocol models
      - medium
      - Take the drift with the largest power, then the earliest of the four
        lags whose power is at least the ratio times that maximum.
-     - run ``later_path`` (two paths 2 chips apart, the later 6 dB stronger)
+     - run ``later_path`` (paths 1 or 2 chips apart, the later 6 dB
+       stronger) at ``THRESHOLD_RATIO`` = 32, because a first path 6 dB
+       weaker has about 0.25 of the later path's power, right at the default
+       ratio of 64
    * - DR5
      - With 12 engines (B = 12), clipped input at I = Q = 31 and 64 nonzero
        code chips, a block adds 1,133,641,728 to the lag sum, and four blocks
@@ -63,7 +69,8 @@ in the specification (section Verification), the protocol models
      - The power term is shifted right by 8, the 32-bit lag sum saturates,
        the block count is 1 to 15, and the specification works the worst case
        (section Widths and the full-scale case).
-     - run ``full_scale`` (clipped full-scale preamble, 15 blocks)
+     - run ``full_scale`` (clipped full-scale preamble, 15 blocks), whose
+       largest lag sum is 68,856,750 at E = 12
    * - DR6
      - The slice's registered reset and the top's two-flop synchronizer were
        stitched into the scan chains. In shift their outputs follow the chain
@@ -90,8 +97,9 @@ in the specification (section Verification), the protocol models
      - high
      - Count cells at the first synthesis, set ``ENGINES`` (12 to 20) to come
        nearest 17,000, and size the slice from that synthesis at 52%.
-     - first synthesis and floorplan runs in runs/ (cell count per level,
-       chosen ``ENGINES``, slice utilization), not run yet
+     - a first Yosys count of the slice set ``ENGINES`` = 12 (17,171
+       cells). The synthesis and floorplan runs in runs/ (cell count per
+       level, slice utilization) have not been run yet.
    * - DR9
      - The centre column left 1,490 um for two 702.83 um stacks, 84 um for
        gaps where 40 um halos need 160 um, and 35 um at the north edge for
@@ -104,33 +112,36 @@ in the specification (section Verification), the protocol models
      - placement run in runs/ (pin access and global route overflow at the
        top), not run yet
    * - R1
-     - Capture kept writing during the fine passes. With a 64-symbol
-       preamble, 16 engines and 4 blocks, the second pass replays symbols 48
-       to 95, beyond the preamble. The history model shows the writer
-       overwriting a word that a later pass needs 1,267 cycles into the first
-       pass.
+     - Capture kept writing during the fine passes, which replayed the newest
+       4,877 words. A pass that starts after a 64-symbol preamble has ended
+       replays samples from beyond it, and the history model shows the writer
+       overwriting a word that a later pass still needs.
      - high
-     - History writes stop after word F - 1, with F = max(4877,
-       ceil(N B 508 / 5)), and the first fine read comes after that write, so
-       every pass replays words F - 4877 to F - 1.
+     - History writes stop after word F - 1 (the freeze), and the fine command
+       waits for the freeze, so every pass replays words F - 4877 to F - 1.
      - ``make model`` (``history_replay`` passes, ``history_replay_no_stop``
-       fails as expected), and run ``phases`` with a frame at ``FINE_PASSES`` = 4
-       and ``COARSE_BLOCKS`` = 15 whose input after word F - 1 is unlike the
-       preamble
+       fails as expected), and run ``phases``, frame 0 (64-symbol preamble
+       then noise, ``FINE_PASSES`` = 2), whose second pass would replay noise
+       without the freeze
    * - R2
      - The ratio was applied to power in the search but to amplitude in the
        fine pass. A skirt of 0.4 at lag 199 beside a path at 200, at a ratio
        of 0.25, passes the amplitude test and is reported, one chip early.
      - medium
      - The fine comparison is on power, (aI >>> 12)^2 + (aQ >>> 12)^2, so
-       the ratio means power in both phases.
-     - run ``skirt``
+       the ratio means power in both phases and the skirt, at 0.16 of the
+       power, is rejected.
+     - run ``skirt``, frame 0 (skirt of 0.4 at lag 199, path at 200,
+       ``THRESHOLD_RATIO`` = 64)
    * - R3
      - A trigger during an acquisition could restart the chip count while
        the accumulator and scheduler carried on, so the frame mixed two
        numberings.
      - high
-     - Only the frame controller takes ``trig_sof``. A trigger while busy is
-       ignored and sets TRIG_MISSED, and there is one result per accepted
-       trigger.
-     - run ``retrigger``
+     - Only the frame controller takes ``trig_sof``, and it starts capture,
+       accumulator and scheduler together. A trigger while BUSY is ignored and
+       sets TRIG_MISSED, and there is one result per accepted trigger. BUSY
+       falls on the result transfer edge, so a trigger on that edge starts
+       the next frame.
+     - run ``retrigger`` (triggers during a frame and on the transfer
+       edge)

@@ -106,13 +106,16 @@ Register port
 
 The MAC drives ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` and
 holds them until it samples ``reg_ack`` high. The block takes a request on an
-edge where ``reg_req`` is high and ``reg_ack`` is low. It raises ``reg_ack`` on
-the next edge and keeps it high for exactly one cycle, with ``reg_rdata`` valid
-for that cycle. A write takes effect on the edge that raises ``reg_ack``, and a
-read returns the register's value just after the edge that took the request.
-Because ``reg_ack`` is still high on the edge where the MAC sees it, a request
-that stays up is not taken twice, and a MAC that keeps ``reg_req`` high gets
-its next request served exactly once. A transfer therefore takes three cycles.
+edge where ``reg_req`` is high and ``reg_ack`` is low, unless it took one on
+the edge before. It raises ``reg_ack`` on the next edge and keeps it high for
+exactly one cycle, with ``reg_rdata`` valid for that cycle. A write takes
+effect on the edge that raises ``reg_ack``, and a read returns the register's
+value just after the edge that took the request. Because ``reg_ack`` is still
+high on the edge where the MAC sees it, a request that stays up is not taken
+twice, and a MAC that keeps ``reg_req`` high gets its next request served
+exactly once. A request presented in cycle n is taken on edge n + 1 and
+acknowledged on edge n + 2, and the next one can be presented in cycle n + 3,
+so back-to-back transfers take three cycles each.
 
 A read of ``PEAK_SUM`` followed by a write of 8 to ``COARSE_BLOCKS``:
 
@@ -175,8 +178,11 @@ Registers
 
 Registers are 32 bits wide. Only the bits listed are stored. Other bits read 0
 and ignore writes. An unmapped address reads 0 and ignores writes, and is
-acknowledged like any other. Where a field limits its value, the limit applies
-to the field's bits (a write of 9 to ``FINE_PASSES`` stores 1).
+acknowledged like any other. Where a register limits its value, the limit is
+applied to the field's bits alone. For example, a write of 600 to
+``SEARCH_WINDOW`` stores 88 (bits [8:0]) and a write of 510 stores 507, a
+write of 0x10 to ``COARSE_BLOCKS`` stores 1, and a write of 9 to
+``FINE_PASSES`` stores 1.
 
 .. list-table::
    :header-rows: 1
@@ -196,9 +202,9 @@ to the field's bits (a write of 9 to ``FINE_PASSES`` stores 1).
      - ``STATUS``
      - RO, W1C
      - 0
-     - [0] BUSY, [1] RESULT_PENDING (``res_valid``), [7:4] ``cand_busy`` of slices 3 to 0
-       (bit 4 + s for slice s), [8] TRIG_MISSED (W1C), [9] WRITE_REFUSED
-       (W1C)
+     - [0] BUSY, [1] RESULT_PENDING (``res_valid``), [7:4] ``cand_busy`` of
+       slice s in bit 4 + s, as registered by the top one cycle after the
+       slice drives it, [8] TRIG_MISSED (W1C), [9] WRITE_REFUSED (W1C)
    * - 0x02
      - ``COARSE_BLOCKS``
      - RW
@@ -276,11 +282,17 @@ to the field's bits (a write of 9 to ``FINE_PASSES`` stores 1).
 
 The configuration registers are 0x00, 0x02 to 0x09 and 0x20 to 0x27. The
 block forwards every applied write of 0x03, 0x04, 0x06, 0x07 and 0x20 to 0x27
-to all four slices (section Slice configuration). ``PEAK_SUM`` and
-``PEAK_LAG`` are updated once the global peak of a frame is known, found or
-not. ``FINE_CYCLES`` is updated at the end of every fine pass, and
-``FRAME_CYCLES`` on the edge that raises ``res_valid``. At E = 16, ``HW_INFO``
-reads 0x00090810.
+to all four slices with the value that it stored (section Slice
+configuration). A write to ``STATUS`` changes only its W1C bits, and a write
+to a read-only register changes nothing. Neither is ever refused.
+
+``PEAK_SUM`` and ``PEAK_LAG`` are updated once the global peak of a frame is
+known, found or not. ``FINE_CYCLES`` restarts at 1 with the first word of
+every fine pass and reaches its final value with the last word, and
+``FRAME_CYCLES`` restarts at 1 on the edge after the trigger and stops on the
+edge that raises ``res_valid``. A read during a frame therefore returns the
+running count, and a frame without a fine pass leaves ``FINE_CYCLES`` as it
+was. With ``ENGINES`` = 12, ``HW_INFO`` reads 0x000C0B0C.
 
 Trigger
 -------
@@ -289,7 +301,9 @@ A trigger is an edge on which ``trig_sof`` is high. The block accepts it when
 ENABLE is 1 and no acquisition is running. The ADC word registered on the same
 edge is word 0 of the frame, and all chip positions count from it. Only the
 frame controller takes ``trig_sof``, and it starts capture, accumulation and
-the scheduler together.
+the scheduler together. The frame copies ``COARSE_BLOCKS`` at the trigger, and
+since configuration writes are refused from then on (section Where requests
+meet), it runs with the settings as they stand just after the trigger edge.
 
 Let X be the edge of an accepted trigger and R the edge on which its result is
 transferred. BUSY is set on edge X + 1 and cleared on edge R. A trigger on
@@ -371,12 +385,38 @@ on which ``rst_n`` is high (released at least a setup time before it). The
 logic leaves reset after edge A + 1, and edge A + 2 is the first edge on which
 a register request or a trigger can be taken. No port accepts a transfer
 before that: ``reg_req`` and ``trig_sof`` are ignored without setting any flag,
-and ``res_ready`` has no effect. A request held high through reset is taken on
-edge A + 2 and acknowledged on edge A + 3. The slices' synchronizers sample the
-same pin, so the slices leave reset on the same edge as the top. If ``rst_n``
-rises inside a flop's setup window they may leave it one edge apart, which is
+and ``res_ready`` has no effect. The slices' synchronizers sample the same
+pin, so the slices leave reset on the same edge as the top. If ``rst_n`` rises
+inside a flop's setup window they may leave it one edge apart, which is
 harmless because the first configuration write reaches a slice on edge A + 4
 at the earliest.
+
+A read request and a trigger pulse, both held high through reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ``rst_n``
+     - what happens
+   * - A - 1
+     - 0
+     - everything held in reset
+   * - A
+     - 1
+     - first synchronizer stage captures 1, ``reg_req`` and ``trig_sof``
+       are ignored
+   * - A + 1
+     - 1
+     - second stage rises and the logic leaves reset after this edge, the
+       inputs are still ignored
+   * - A + 2
+     - 1
+     - the read is taken, the trigger is accepted and the ADC word
+       registered on this edge is word 0
+   * - A + 3
+     - 1
+     - ``reg_ack`` rises and BUSY is set
 
 In scan mode (``scan_mode`` = 1) the synchronizers are bypassed and every
 reset follows ``rst_n`` directly.
@@ -396,7 +436,8 @@ X is the edge of an accepted trigger and R the edge that transfers its result.
      - It is acknowledged, nothing changes and WRITE_REFUSED is set. The frame
        keeps its configuration.
    * - configuration write taken on the trigger edge X (``reg_ack`` on X + 1)
-     - It is refused as above.
+     - It is refused as above, because the block refuses a configuration
+       write in the cycle in which it accepts a trigger.
    * - configuration write whose ``reg_ack`` rises on the trigger edge X
      - It is applied, and the frame uses the new value.
    * - W1C write to STATUS during a frame
@@ -419,6 +460,11 @@ X is the edge of an accepted trigger and R the edge that transfers its result.
      - They cannot meet. The first fine read comes after the last history
        write of the frame (the freeze), and the next write follows the next
        accepted trigger, which needs the result to have been taken.
+   * - trigger while capture still writes the previous frame's history
+     - A frame without a preamble reports its result as soon as the peak is
+       known, and capture goes on to word F - 1 all the same (section History
+       of the specification). A trigger accepted meanwhile restarts capture at
+       word 0 of the new frame.
    * - accumulator replay read and accumulation write in one set
      - They cannot meet. A set is replayed only after its block's last write
        and finishes before the next-but-one block writes it. An RTL assertion
@@ -426,8 +472,8 @@ X is the edge of an accepted trigger and R the edge that transfers its result.
    * - slice configuration write and a slice command
      - They cannot meet. The last configuration write that a frame uses is
        applied on the trigger edge at the latest and reaches the slices
-       within two edges, while the first command follows the first complete block,
-       more than 800 cycles later.
+       within two edges, while the first command follows the first complete
+       block, more than 1,200 cycles later.
    * - rotator and lag-sum unit on the slice SRAM
      - They cannot meet. The lag-sum unit works in the coarse phase and the
        rotator in the fine phase.
@@ -482,7 +528,8 @@ the slice's own synchronizer.
    * - ``bc_chip``
      - in
      - 9
-     - chip position of lane 0
+     - chip position of lane 0, used in the slice only by an assertion that a
+       coarse pass starts at chip 0
    * - ``bc_pass_start``
      - in
      - 1
@@ -554,7 +601,7 @@ the slice's own synchronizer.
    * - ``scan_in``
      - in
      - 4
-     - scan chain inputs
+     - scan chain inputs, unused in the RTL
    * - ``scan_out``
      - out
      - 4
@@ -589,7 +636,7 @@ forwards. Reset values equal those of the top registers.
    * - 0x00 to 0x07
      - code words, as ``CODE0`` to ``CODE7``
    * - 0x08
-     - search window
+     - search window, 0 to 507 as stored by the top
    * - 0x09
      - threshold ratio
    * - 0x0A
@@ -642,9 +689,33 @@ Slice commands
      -
      - ignored
 
+A command is taken on the edge that loads it into the slice's input register.
 ``cand_busy`` is high from the cycle after a command is taken until its work
 ends, which for COARSE_BLOCK is when the block's last lag-sum update has been
-written. The top sends a command with a response only after the previous
-response, and FINE_FIRST and FINE_NEXT at least 160 cycles before the first
-word of their pass. COARSE_BLOCK reaches a slice at least 4 cycles before the
-first word of its block's first pass.
+written. SET_PEAK takes effect on the edge after it is taken and does not
+raise ``cand_busy``.
+
+The top sends a command only when all four ``cand_busy`` are low, as it
+registers them, and at least 9 cycles after its previous command. It sends a
+command with a response only after the previous response. The slice needs
+these lead times, measured from the edge that takes the command to the edge
+that loads the pass's first word into the input register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - the slice needs
+     - the top gives
+   * - COARSE_BLOCK
+     - 8 cycles for E up to 16, 9 for E = 17 to 20, to fill the code window
+       (checked by an assertion in the slice)
+     - 14 cycles
+   * - FINE_FIRST, FINE_NEXT
+     - 160 cycles
+     - 174 cycles
+
+Because COARSE_BLOCK waits for ``cand_busy``, a slice must drop ``cand_busy``
+within 81 cycles after the last word of a block's last pass enters its input
+register. Otherwise the next block's passes start late (specification, section
+Coarse schedule).

@@ -227,6 +227,9 @@ over at every engine count.
 
 The slack column counts the words from the last sample of block k to the first
 sample of block k + 2, floor((508B + 1)/5), less the 102P words of replay.
+The design is built with E = 12, the first row (section Floorplan gives the
+reason). The architecture planned with 16, and every engine count in the table
+is still accepted.
 
 .. list-table::
    :header-rows: 1
@@ -312,13 +315,17 @@ sample of block k + 2, floor((508B + 1)/5), less the 102P words of replay.
      - 13
      - 40
 
-The replay scheduler registers the first read address of block k's first pass
-within 16 cycles of the block's last accumulator write, and the P passes follow
-back to back. The earliest start is the edge after that write, and the slack
-less two edges (95 to 97 cycles) is the most the start may lag behind it before
-block k + 2 writes into a set that is still being replayed (see Protocol
-models below). ``COARSE_BLOCK`` reaches the slices at least 4 cycles before
-the first word of the block's first pass.
+When block k is marked complete on edge b (section Symbol accumulator), the
+frame controller sends ``COARSE_BLOCK`` on edge b + 2, the replay scheduler
+registers the first read address of the block's first pass on edge b + 12, and
+the P passes follow back to back. The earliest start would be edge b + 1, and
+the slack less two edges (95 cycles at E = 12) is the most the start may lag
+behind it before block k + 2 writes into a set that is still being replayed
+(see Protocol models below). At b + 12 the last replay read of a set comes
+85 edges before the next write into it. The command waits until every
+slice has dropped ``cand_busy`` for the previous block, which the slices do
+26 cycles after that block's last word reaches them, well within the limit
+given in the interface document (section Slice commands).
 
 Fine pass
 ~~~~~~~~~
@@ -350,24 +357,38 @@ covers the last 48 symbols of the coarse blocks when they are longer than 48
 symbols, and the first 48 symbols otherwise. Since nothing is written after the
 freeze, every fine pass replays exactly the same words F - 4877 to F - 1.
 
-Two examples: at E = 16 with N = 4 the coarse blocks end after 36 symbols, so
-F = 4,877 and the replay is words 0 to 4,876, starting at chip 0. At E = 12
-with N = 15 they end after 180 symbols, so F = 18,288, the history has wrapped
-almost three times, and the replay is words 13,411 to 18,287, starting at chip
-507. When F > 4,877 the first replayed chip is always one of 507, 0, 1, 2 or 3.
+Two examples at E = 12: with N = 4 the coarse blocks end after 48 symbols
+(4,876.8 words), so F = 4,877 and the replay is words 0 to 4,876, starting at
+chip 0. With N = 15 they end after 180 symbols, so F = 18,288, the history has
+wrapped almost three times, and the replay is words 13,411 to 18,287, starting
+at chip 507. When F > 4,877, 5F exceeds 508NB by 0 to 4 samples, and
+5 x 4,877 = 48 x 508 + 1, so the first replayed chip is 507, 0, 1, 2 or 3. It
+is 0 when F = 4,877.
 
-The reader-writer rule is simple. The first fine read comes no earlier than
-the cycle after the write of word F - 1, so a history read never meets a write
-and the live write is never delayed. The replay needs only 4,877 of the 6,144
+The frame controller sends the fine command only after the freeze, so the
+first fine read address is registered 171 edges after the write of word F - 1
+at the earliest (the command's lead time, interface document, section Slice
+commands). A history bank is therefore never read and written in one cycle,
+and the live write is never delayed. The read stall of the architecture is not
+built. Should a read and a write meet in one bank, the write would win, and an
+assertion checks that they never do. The replay needs only 4,877 of the 6,144
 words, and because the reader never runs beside the writer, the spare 1,267
 words are not needed to keep them in different banks.
 
-Without the freeze the capture writer, still running during the fine pass,
-reaches the oldest replayed word 1,267 cycles into the first pass. From then
-on the window no longer holds the first pass's words, so every later pass
-would replay samples from beyond the preamble (at E = 16 with N = 4, the second
-pass of a 64-symbol preamble would replay about symbols 48 to 95). The history model
-below shows this.
+The fine pass thus waits for the freeze as well as for the search. At E = 12
+the freeze decides only for N = 1 and 2, where a frame takes 10,087 cycles.
+From N = 3 on the search ends later (10,213 cycles at N = 3), and each further
+block adds about 1,219 cycles. Capture goes on to word F - 1 even when no
+preamble is found and the result is already out, and a new trigger restarts it
+at word 0.
+
+Without the freeze the capture writer would go on during the fine passes and
+overwrite the oldest replayed word 1,267 words after word F - 1, so a later
+pass would replay samples from beyond the preamble. In the first frame of the
+``phases`` run (a 64-symbol preamble that ends at word 6,503, N = 5, two fine
+passes) the second pass starts about 6,700 cycles after the freeze, by which
+time every replayed word would have been overwritten. The history model below
+shows the same fault.
 
 Symbol accumulator
 ~~~~~~~~~~~~~~~~~~
@@ -381,20 +402,24 @@ flip-flops means that such a word never asks one bank for two accesses. At a
 block boundary the same word also splits between the two sets by lane, and
 each lane follows the set of its own block.
 
-The update is a three-cycle read-modify-write. The address is registered, the
-bank is read on the next edge, the read data is registered on the edge after
-that, and the sum is written on the third edge. A chip comes back only one
-symbol later (101 or 102 words), far beyond the two edges between read and
-write, so a read never sees a word whose update is still in flight. The first
-symbol of a block writes without reading. The macro has no conflict handling
-for a read and a write of one word on one edge, and the schedule never produces
-one. The flip-flop words go through the same three stages, so the block's last
-write is always to chip 507, and that write marks the block complete.
+The update is a read-modify-write over four edges. The address is
+registered, the bank is read on the next edge, the read data is registered in
+the set's register row on the edge after that, and the sum is registered on
+the third edge and written into the bank on the fourth. A chip comes back only
+one symbol later (101 or 102 words), far beyond the three edges between read
+and write, so a read never sees a word whose update is still in flight. The
+first symbol of a block writes without reading. The macro has no conflict
+handling for a read and a write of one word on one edge, and the schedule
+never produces one. The flip-flop words take their sum on the third edge, one
+edge before the bank lanes of the same word are written. The block is marked
+complete on the edge after its chip 507 is written, which is the edge that
+writes the bank lanes of that word, so every write of the block has landed by
+then.
 
-The replay of a completed set uses the read ports of that set only, and the
-set that accumulates uses its own ports. Replay reads follow the broadcast
-stage count below, so accumulated and stored samples reach the slices on the
-same edge after their read address.
+The replay of a completed set uses the read ports and the register row of that
+set only, and the set that accumulates uses its own. Replay reads follow the
+broadcast stage count below, so accumulated and stored samples reach the
+slices on the same edge after their read address.
 
 Slice SRAM and its port budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -403,20 +428,22 @@ Each slice has one RM_IHPSG13_1P_256x32 (single port). Addresses 0 to 126 hold
 the lag sums and 128 to 159 the fine accumulators, hypothesis (k,h) I at
 128 + 8k + 2h and Q at the next address.
 
-In the coarse phase the lag-sum unit updates E lag sums after each pass (a
-read and a write each, or a write alone in block 0), which is 2E accesses, at
-most 40, while the next pass runs for 102 cycles. The engines hold their sums
-for it in the meantime. After the last pass of the last block the same updates
-finish before the peak scan (127 reads) and the search scan (127 reads).
+In the coarse phase the lag-sum unit updates the E lag sums of a pass after
+the pass (a read and a write each, or a write alone in block 0), which is 2E
+accesses, at most 40, while the next pass runs for 102 cycles. The engines
+hold their sums for it in the meantime, and the unit squares I and Q in turn,
+two cycles a lag. It tracks the peak of each block as it writes the sums, so
+``PEAK`` needs no scan, and ``SEARCH`` reads the 127 sums once.
 
 In the fine phase the rotator takes the four held window sums at each window
 end, applies four phasors to each and updates the 16 accumulators, reading and
-writing I and Q of each, which makes 64 accesses. Windows end 101.6 cycles
-apart on average and never less than 101, so at least 37 cycles are left for
-the rotator's multiply and add pipeline. The first
-window writes without reading. After the last window the slice reads the 32
-words back to form the 16 powers. The two phases never overlap, so the lag-sum
-unit and the rotator never compete for the port.
+writing I and Q of each, which makes 64 accesses. It has one multiplier, so a
+rotation takes five cycles and a window 84, while window ends are never less
+than 101 cycles apart. In the first window the rotator adds to zero instead of
+the value it reads. After the last window the lag-sum unit reads the 32 words
+to find the best hypothesis, then the eight words of that hypothesis again to
+apply the threshold. The two phases never overlap, so the lag-sum unit and the
+rotator never compete for the port.
 
 Broadcast pipeline
 ~~~~~~~~~~~~~~~~~~
@@ -447,8 +474,10 @@ Broadcast pipeline
      - slice input register
      - each slice
 
-The same word reaches all four slice input registers on edge 5, and an
-assertion in the RTL checks this. The tightest stage is the one after the
+The same word reaches all four slice input registers on edge 5. Assertions
+in the replay scheduler check that a word registered on edge 0 is in both wing
+registers on edge 4 with its tags, and each wing drives its two slices'
+input registers directly. The tightest stage is the one after the
 history SRAM. The bank's clock-to-output at the slow corner is 7.27 to
 7.41 ns, depending on clock slew and load. Derated by 5% this is 7.78 ns, and
 with 0.3 ns of uncertainty and about 0.19 ns of flop setup, 10.016 ns leaves
@@ -476,8 +505,9 @@ Widths and the full-scale case
 ------------------------------
 
 The design review found that the lag sums wrapped at full scale (finding DR5).
-We work the worst case here: E = 12 (B = 12, the longest block), N = 15 and an
-input clipped at full scale that matches the code on all 127 nonzero chips.
+We work the worst case here: E = 12 (B = 12, the longest block and the
+design's value), N = 15, a code with all 127 entries nonzero and an input
+clipped at full scale that matches it on every code chip.
 
 A 6-bit sample is at most 32 in magnitude, so an accumulated chip is at most
 12 x 32 = 384. That fits the 16-bit field with room to spare, and sat12 is
@@ -490,16 +520,19 @@ alike, which gives
 
 per block, and after 15 blocks S = 278,709,120. That is 6.5% of 2^32 - 1 =
 4,294,967,295, so the lag sums never saturate with this ADC. The saturating
-add stays all the same, so that a lag sum can never wrap. For comparison, the
-review's case (I = Q = 31 on 64 nonzero chips) now adds 4,428,288 a block and
-reaches 66,424,320 after 15 blocks.
+add stays all the same, so that a lag sum can never wrap. The ``full_scale``
+run drives I and Q to 31 or -32 in step with the 64 nonzero chips of its code
+and reaches 68,856,750 after 15 blocks, 1.6% of full scale.
 
 The fine path is bounded the same way. A window sum is at most 127 x 32 =
 4,064, and the magnitudes of C and S add up to at most 722 (361 + 361 at
 45 degrees), so a rotated term is at most 2,934,208 and 48 windows reach
-140,841,984, well inside a 32-bit signed accumulator. After the shift by 12 each component is at most
-34,386 in magnitude, so Pw is at most 2,364,793,992 and the clamp at 2^32 - 1
-is never reached either.
+140,841,984, well inside a 32-bit signed accumulator. After the shift by 12
+each component is at most 34,386 in magnitude, so Pw is at most 2,364,793,992
+and the clamp at 2^32 - 1 is never reached either.
+
+Note that sat12, the lag-sum clamp and the fine power clamp therefore cannot
+be reached with any legal setting, so no testbench run exercises them.
 
 .. list-table::
    :header-rows: 1
@@ -613,15 +646,32 @@ fixed at RTL freeze from the first synthesis, in this order:
 4. The main channel's height is chosen so that the top's free area is twice
    its cell area, and the aspect ratio is checked against 5:1.
 
-The floorplan run in runs/ records the figures, and they go here.
+A first Yosys count of the slice gives the cell counts below. E = 12 comes
+nearest the estimate, 171 cells above it, so ``ENGINES`` is 12. The flow's
+synthesis run has not been recorded in runs/ yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - E
+     - slice cells
+   * - 12
+     - 17,171
+   * - 13
+     - 17,867
+   * - 16
+     - 19,294
+   * - 20
+     - 21,599
+
+The synthesis and floorplan runs in runs/ record the remaining figures, and
+they go here.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - value
-   * - ``ENGINES`` and slice cell count
-     - *to be filled from the first synthesis run*
    * - top cell count (own cells)
      - *to be filled from the first synthesis run*
    * - slice outline
@@ -657,7 +707,13 @@ asynchronous active-low reset from a synchronizer.
 
 Each slice has four scan chains. At the top they are joined with the top's own
 segments into eight chains at ``scan_in[7:0]`` and ``scan_out[7:0]``, balanced
-within 10%. Clock gates (``clock_gate`` around sg13g2_slgcp_1, test enable from
+within 10%. In the RTL the scan ports are placeholders. ``scan_in[3:0]`` feeds
+slice 0, whose ``scan_out`` feeds slice 1, ``scan_in[7:4]`` feeds slices 2 and
+3 in the same way, and every ``scan_out`` is driven low. The flow stitches the
+chains by location. A slice's four chains are cut west to east in equal
+lengths, and top chain k (0 to 7) takes the top's flops from the k-th eighth
+of the strip, west to east, and chains 2(k mod 2) and 2(k mod 2) + 1 of slice
+k div 2. Clock gates (``clock_gate`` around sg13g2_slgcp_1, test enable from
 ``scan_en``) stop the idle engines, the idle accumulator set's datapath, the
 rotator outside the fine phase and the history read rows outside replay.
 
@@ -801,7 +857,7 @@ to 18 and sets the freeze, the first pass starts on the next edge and replays
 words 1 to 19 because the writer has moved on by one, and in the sixth cycle
 of the pass the writer puts word 25 over word 1, which the second pass still
 needs.
-This corresponds to the 1,267 cycles described under History. The same model
+This corresponds to the 1,267 words described under History. The same model
 also shows that the reader never shares a bank with the writer even without
 the stop, so the stop is needed for the data and not for the ports. A single
 pass works without it. A variant that started the pass once 19 words were
@@ -844,22 +900,31 @@ What we had to decide:
   more, the next-but-one block's first write lands on the set during its last
   pass's final word. At this scale the slack is three words and one extra
   cycle is all it allows, which is the slack less two edges. In the design
-  that leaves 95 to 97 cycles (table under Coarse schedule), against which we
-  set the 16-cycle start rule.
+  that leaves 95 to 97 cycles (table under Coarse schedule), and the RTL
+  starts 12 edges after the block is complete.
 
 Left out: sample values, ``ENGINES`` other than one pair of P and B, the
 slices, and the history.
 
+The RTL differs from the model in one stage. It registers each sum once more
+before the bank write (section Symbol accumulator), so its bank writes land
+one edge later than in the model, the flip-flop words are written one edge
+before the banks of their word, and the block is marked complete on the edge
+of that word's bank writes. Every change only delays a write. A chip still
+comes back after 101 words, and the next-but-one block still writes a set
+85 edges after its last replay read, so the model's results carry over. The
+RTL assertion below covers the real pipeline.
+
 Counterexamples and tests
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The history counterexample is carried by the bench run ``phases``, which must
-contain a frame with ``FINE_PASSES`` = 4 and ``COARSE_BLOCKS`` = 15 (history
-wrapped) whose ADC words after word F - 1 are unlike the preamble, so that a
-design without the freeze reports a different result. The accumulator's margin
-is covered by an RTL assertion that no set is written while it is replayed, in
-every run with 15 blocks (``full_scale``). The design review document lists
-both.
+The history counterexample is carried by frame 0 of the bench run ``phases``:
+a 64-symbol preamble followed by noise, ``FINE_PASSES`` = 2 and the smallest
+``COARSE_BLOCKS`` that puts F above 4,877 (5 at E = 12, F = 6,096). Its second
+pass replays noise in a design without the freeze, which then reports a
+different result. The accumulator's margin is covered by an RTL assertion that
+no set is written while it is replayed, in every run and at the largest block
+count in ``full_scale``. The design review document lists both.
 
 Verification
 ------------
@@ -877,29 +942,37 @@ that the model writes into tests/cases/. Its twelve runs are:
      - covers
    * - ``workload``
      - back-to-back frames at the default settings, measures the fine pass
-       (``FIGURE fine_pass_cycles``, 4,877) and gives the activity for power
+       (``FIGURE fine_pass_cycles``, 4,877) and the frame time, and gives the
+       activity for power
    * - ``registers``
-     - every register, reset values, unmapped addresses, refused writes, W1C
+     - every register, reset values, clamped fields, unmapped addresses,
+       refused writes (one of them taken on the trigger edge), W1C, and a
+       frame at ``COARSE_BLOCKS`` = 1
    * - ``boundary``
      - coarse peaks at lags 126/127 and 507/0, candidates 0 and 507
    * - ``wrap``
      - global peak at 20 with the first path at 500
    * - ``later_path``
-     - two paths 2 chips apart, the later one 6 dB stronger
+     - two paths 1 or 2 chips apart, the later one 6 dB stronger, at
+       ``THRESHOLD_RATIO`` = 32
    * - ``full_scale``
      - clipped full-scale preamble at 15 blocks
    * - ``phases``
-     - drift hypotheses over several passes and history start phases
+     - the frozen history (section Counterexamples and tests) and fine passes
+       from replay start chips other than 0
    * - ``backpressure``
      - ``res_ready`` held low, then released
    * - ``retrigger``
      - triggers during an acquisition and on the result transfer
    * - ``no_signal``
-     - no preamble, result with found = 0
+     - zero input, and noise below ``PEAK_MIN``, each with found = 0
    * - ``reset``
      - reset in mid-traffic and an access in the first cycle after it
    * - ``skirt``
-     - a skirt beside the first path at a ratio of 0.25
+     - a skirt beside the first path at a ratio of 0.25, and drift refined
+       over three fine passes
 
-The frame time (``FRAME_CYCLES``) measured by the workload run is *to be
-filled from the workload run*.
+At E = 12 the fine passes start at chip 507 in ``full_scale`` and in frame 0 of
+``phases``, at chip 2 in frame 1 of ``phases`` and at chip 0 in the other runs.
+No run starts at chip 1 or 3. The workload run gives ``FRAME_CYCLES`` = 11,432
+(114.5 us) at the default settings.
