@@ -27,6 +27,7 @@ module siena_acq_tb;
   localparam logic [31:0] PENDING = 32'h002;
   localparam logic [31:0] MISSED = 32'h100;
   localparam logic [31:0] REFUSED = 32'h200;
+  localparam logic [31:0] SLICES_BUSY = 32'h0F0;
   localparam logic [31:0] FLAGS = BUSY | PENDING | MISSED | REFUSED;
   localparam logic [31:0] ALL = 32'hFFFF_FFFF;
 
@@ -45,6 +46,7 @@ module siena_acq_tb;
   localparam int MAX_REG_LINES = 256;
   localparam int EXPECT_WORDS = 12;
   localparam int ACK_TIMEOUT = 64;
+  localparam int POLL_INTERVAL = 1000;
   localparam int RESULT_TIMEOUT = 80000;
   localparam longint CYCLE_LIMIT = 400000;
   localparam int MAX_REPORTED = 20;
@@ -145,6 +147,7 @@ module siena_acq_tb;
   // frame figures
   logic [31:0] fine_cycles_expected;
   int found_frames;
+  logic [31:0] slices_busy_seen;
 
   function automatic void conclude();
     if (errors == 0)
@@ -609,13 +612,23 @@ module siena_acq_tb;
       @(negedge clk);
   endtask
 
+  // STATUS is read now and then while the frame runs: BUSY must hold until the
+  // result is taken, and the slices' busy bits seen are collected.
   task automatic wait_result(input string label);
+    logic [31:0] status;
     int taken;
     longint start;
     taken = transfers;
     start = cycle;
+    slices_busy_seen = 0;
     while (transfers == taken) begin
       @(negedge clk);
+      if ((cycle - start) % POLL_INTERVAL == 0 && !res_valid) begin
+        read_register(REG_STATUS, status);
+        if (transfers == taken && !status[0])
+          fail($sformatf("%s: STATUS %h during the frame, BUSY low", label, status));
+        slices_busy_seen |= status & SLICES_BUSY;
+      end
       if (cycle - start > longint'(RESULT_TIMEOUT)) begin
         fail($sformatf("%s: no result within %0d cycles", label, RESULT_TIMEOUT));
         conclude();
@@ -680,7 +693,7 @@ module siena_acq_tb;
       found_frames++;
     end
     check_register(REG_FINE_CYCLES, fine_cycles_expected, $sformatf("%s frame %0d FINE_CYCLES", label, frame));
-    check_status(32'd0, BUSY | PENDING, $sformatf("%s frame %0d STATUS after the result", label, frame));
+    check_status(32'd0, BUSY | PENDING | SLICES_BUSY, $sformatf("%s frame %0d STATUS after the result", label, frame));
   endtask
 
   task automatic run_frame(input string run, input int frame, input ready_policy_t policy, input bit verify);
@@ -691,9 +704,16 @@ module siena_acq_tb;
     wait_result(run);
     ready_policy = READY_HIGH;
     check_frame(frame, run);
+
+    // Every slice works through a fine pass, with or without a candidate.
+    if (frame_expect[0][RESULT_FOUND] && slices_busy_seen !== SLICES_BUSY)
+      fail($sformatf("%s frame %0d: slice busy bits seen during the frame %h, expected all four",
+                     run, frame, slices_busy_seen[7:4]));
   endtask
 
   // Runs the frames of a case folder from first_frame on; a folder without frame 0 fails.
+  // With two frames or more, the first one runs again at the end, so that no state
+  // may carry over from the last frame.
   task automatic run_case_folder(input string run, input int first_frame, input bit vary_ready);
     bit present;
     int frame;
@@ -705,6 +725,10 @@ module siena_acq_tb;
     end
     if (frame == 0)
       fail($sformatf("no frames in %s/%s", case_root, run));
+    if (frame - first_frame >= 2) begin
+      load_frame(run, first_frame, present);
+      run_frame(run, first_frame, READY_HIGH, 1'b1);
+    end
   endtask
 
   // runs
@@ -725,6 +749,10 @@ module siena_acq_tb;
     end
     if (frame == 0)
       fail($sformatf("no frames in %s/workload", case_root));
+    if (frame >= 2) begin
+      load_frame("workload", 0, present);
+      run_frame("workload", 0, READY_HIGH, 1'b0);
+    end
     read_register(REG_FINE_CYCLES, fine_cycles);
     if (found_frames == 0)
       fail("workload: no frame reached a fine pass, so FINE_CYCLES was never measured");
@@ -1221,6 +1249,7 @@ module siena_acq_tb;
     data_last = '0;
     fine_cycles_expected = 0;
     found_frames = 0;
+    slices_busy_seen = 0;
     adc_index = 0;
     adc_enable = 1'b0;
     for (int i = 0; i < ADC_DEPTH; i++)
