@@ -40,6 +40,9 @@ module siena_acq_tb;
   localparam int CHIPS = 508;
   localparam int PASSES = siena_pkg::PASSES;
   localparam int BLOCK_SYMBOLS = siena_pkg::BLOCK_SYMBOLS;
+  localparam int FINE_WINDOWS = 48;
+  localparam longint SUM_LIMIT = 64'hFFFF_FFFF;
+  localparam real PI = 3.14159265358979323846;
 
   // bench limits
   localparam int MAX_FRAMES = 16;
@@ -785,6 +788,193 @@ module siena_acq_tb;
     check_frame_cycles(0, 1'b0, label);
   endtask
 
+  // bench-made frames
+
+  function automatic int sample_part(longint sample, bit quadrature);
+    logic [11:0] lane;
+    if (sample < 0 || sample / 5 >= ADC_DEPTH)
+      return 0;
+    lane = adc_words[sample / 5][12 * (sample % 5) +: 12];
+    return quadrature ? int'($signed(lane[11:6])) : int'($signed(lane[5:0]));
+  endfunction
+
+  function automatic void set_sample(longint sample, int in_phase, int quadrature);
+    adc_words[sample / 5][12 * (sample % 5) +: 12] = {6'(quadrature), 6'(in_phase)};
+  endfunction
+
+  function automatic int round_away(real value);
+    return (value < 0.0) ? -$rtoi(0.5 - value) : $rtoi(value + 0.5);
+  endfunction
+
+  function automatic int phasor(int index, bit sine);
+    real angle;
+    angle = 2.0 * PI * index / 256.0;
+    return round_away(511.0 * (sine ? $sin(angle) : $cos(angle)));
+  endfunction
+
+  // Expected result of a frame whose code has entry 0 alone, at +1. The correlation
+  // at lag L is then the sample at chip L, so the specification's arithmetic can be
+  // followed here directly, from the lag sums to the last fine pass.
+  task automatic single_tap_expectation();
+    longint sums [CHIPS];
+    longint power [4][4];
+    longint accum_i;
+    longint accum_q;
+    longint peak_sum;
+    longint threshold;
+    longint best;
+    longint words;
+    longint base;
+    int blocks;
+    int ratio;
+    int peak_lag;
+    int candidate;
+    int distance;
+    int first_chip;
+    int centre;
+    int spacing;
+    int step [4];
+    int best_h;
+    int chosen_k;
+    int rotated_i;
+    int rotated_q;
+
+    blocks = int'(shadow[REG_COARSE_BLOCKS]);
+    ratio = int'(shadow[REG_THRESHOLD_RATIO]);
+    words = history_words(blocks);
+
+    // coarse lag sums and the global peak
+    for (int block = 0; block < blocks; block++)
+      for (int lag = 0; lag < CHIPS; lag++) begin
+        accum_i = 0;
+        accum_q = 0;
+        for (int symbol = block * BLOCK_SYMBOLS; symbol < (block + 1) * BLOCK_SYMBOLS; symbol++) begin
+          accum_i += sample_part(longint'(symbol) * CHIPS + lag, 1'b0);
+          accum_q += sample_part(longint'(symbol) * CHIPS + lag, 1'b1);
+        end
+        accum_i = (accum_i > 2047) ? 2047 : (accum_i < -2048) ? -2048 : accum_i;
+        accum_q = (accum_q > 2047) ? 2047 : (accum_q < -2048) ? -2048 : accum_q;
+        best = (accum_i * accum_i + accum_q * accum_q) >> 8;
+        sums[lag] = (block == 0) ? best : ((sums[lag] + best > SUM_LIMIT) ? SUM_LIMIT : sums[lag] + best);
+      end
+    peak_lag = 0;
+    for (int lag = 1; lag < CHIPS; lag++)
+      if (sums[lag] > sums[peak_lag])
+        peak_lag = lag;
+    peak_sum = sums[peak_lag];
+    for (int i = 0; i < EXPECT_WORDS; i++)
+      frame_expect[i] = '0;
+    frame_expect[1] = 64'(peak_sum);
+    frame_expect[2] = 64'(peak_lag);
+    frame_expect[3] = 64'(words);
+    if (peak_sum <= longint'(shadow[REG_PEAK_MIN])) begin
+      frame_expect[0] = 64'(peak_sum);
+      return;
+    end
+
+    // first path: the largest distance back from the peak within the window
+    threshold = (peak_sum * ratio) >> 8;
+    candidate = peak_lag;
+    for (int lag = 0; lag < CHIPS; lag++) begin
+      distance = (peak_lag - lag + CHIPS) % CHIPS;
+      if (sums[lag] >= threshold && distance <= int'(shadow[REG_SEARCH_WINDOW]) &&
+          distance > (peak_lag - candidate + CHIPS) % CHIPS)
+        candidate = lag;
+    end
+
+    // fine passes over the replayed words
+    base = 5 * (words - FINE_WORDS);
+    first_chip = int'(base % CHIPS);
+    centre = int'(shadow[REG_DRIFT_CENTRE]);
+    spacing = int'(shadow[REG_DRIFT_SPACING]);
+    for (int pass = 0; pass < int'(shadow[REG_FINE_PASSES]); pass++) begin
+      for (int h = 0; h < 4; h++)
+        step[h] = (centre + (2 * h - 3) * spacing) & 16'hFFFF;
+      for (int k = 0; k < 4; k++)
+        for (int h = 0; h < 4; h++) begin
+          int offset;
+          int sum_i;
+          int sum_q;
+          offset = ((candidate - 1 + k + CHIPS) % CHIPS - first_chip + CHIPS) % CHIPS;
+          accum_i = 0;
+          accum_q = 0;
+          for (int n = 0; n < FINE_WINDOWS; n++) begin
+            int index;
+            sum_i = sample_part(base + CHIPS * n + offset, 1'b0);
+            sum_q = sample_part(base + CHIPS * n + offset, 1'b1);
+            index = ((n * step[h]) & 16'hFFFF) >> 8;
+            accum_i += sum_i * phasor(index, 1'b0) - sum_q * phasor(index, 1'b1);
+            accum_q += sum_i * phasor(index, 1'b1) + sum_q * phasor(index, 1'b0);
+          end
+          rotated_i = int'(accum_i) >>> 12;
+          rotated_q = int'(accum_q) >>> 12;
+          power[k][h] = longint'(rotated_i) * rotated_i + longint'(rotated_q) * rotated_q;
+          if (power[k][h] > SUM_LIMIT)
+            power[k][h] = SUM_LIMIT;
+        end
+      best = -1;
+      best_h = 0;
+      for (int h = 0; h < 4; h++)
+        for (int k = 0; k < 4; k++)
+          if (power[k][h] > best) begin
+            best = power[k][h];
+            best_h = h;
+          end
+      threshold = (best * ratio) >> 8;
+      chosen_k = 3;
+      for (int k = 3; k >= 0; k--)
+        if (power[k][best_h] >= threshold)
+          chosen_k = k;
+      frame_expect[0] = {6'd0, 1'b1, 9'((candidate - 1 + chosen_k + CHIPS) % CHIPS), 16'(step[best_h]),
+                         32'(power[chosen_k][best_h])};
+      centre = step[best_h];
+      spacing = spacing >> 1;
+    end
+  endtask
+
+  // A first path at first_lag that is there in the first block only, and a steady
+  // path `later` chips after it turning by drift_step per symbol. With more blocks than
+  // the replay holds, the coarse search picks the first path and the fine pass finds it
+  // gone, so the result is the later path, on fine lag 2 or 3.
+  task automatic make_fading_frame(input int first_lag, input int later, input int drift_step, input int blocks);
+    longint samples;
+    real angle;
+    samples = 5 * (history_words(blocks) + 64);
+    for (int i = 0; i < ADC_DEPTH; i++)
+      adc_words[i] = '0;
+    for (longint sample = 0; sample < samples; sample++) begin
+      int symbol;
+      int chip;
+      symbol = int'(sample / CHIPS);
+      chip = int'(sample % CHIPS);
+      angle = 2.0 * PI * symbol * drift_step / 65536.0;
+      if (chip == first_lag && symbol < BLOCK_SYMBOLS)
+        set_sample(sample, 31, -24);
+      if (chip == (first_lag + later) % CHIPS)
+        set_sample(sample, round_away(20.0 * $cos(angle)), round_away(20.0 * $sin(angle)));
+    end
+  endtask
+
+  task automatic test_fading_paths();
+    int blocks;
+    blocks = 1;
+    while (coarse_words(blocks) - FINE_WORDS < coarse_words(1))
+      blocks++;
+    restore_reset_values();
+    write_register(REG_CODE0, 32'd1);
+    write_register(REG_COARSE_BLOCKS, blocks);
+    write_register(REG_THRESHOLD_RATIO, 32'd16);
+    for (int slice = 0; slice < 4; slice++) begin
+      write_register(REG_FINE_PASSES, slice[0] ? 32'd2 : 32'd1);
+      write_register(REG_DRIFT_CENTRE, slice[0] ? 32'hFF00 : 32'd0);
+      make_fading_frame(127 * slice + 60, slice[0] ? 1 : 2, slice[0] ? 300 : -150, blocks);
+      single_tap_expectation();
+      start_frame();
+      wait_result("fading first path");
+      check_frame(4 + slice, "fading first path");
+    end
+  endtask
+
   task automatic test_registers();
     logic [31:0] data;
     logic [31:0] patterns [4];
@@ -1272,7 +1462,11 @@ module siena_acq_tb;
       "backpressure": test_backpressure();
       "retrigger": test_retrigger();
       "reset": test_reset();
-      "boundary", "wrap", "later_path", "full_scale", "phases", "no_signal", "skirt":
+      "later_path": begin
+        run_case_folder(test_name, 0, 1'b1);
+        test_fading_paths();
+      end
+      "boundary", "wrap", "full_scale", "phases", "no_signal", "skirt":
         run_case_folder(test_name, 0, 1'b1);
       default: fail($sformatf("unknown test %s", test_name));
     endcase

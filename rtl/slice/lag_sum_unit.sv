@@ -119,7 +119,7 @@ module lag_sum_unit #(
   logic        chosen;
 
   // the slice starts one job at a time, and only when the unit is idle
-  assert property (@(posedge clk) !((pass_ready || search_start || fine_start) && job != IDLE));
+  assert property (@(posedge clk) disable iff (!rst_n) !((pass_ready || search_start || fine_start) && job != IDLE));
 
   // job sequencing
   always_ff @(posedge clk or negedge rst_n) begin

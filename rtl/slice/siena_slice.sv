@@ -234,10 +234,10 @@ module siena_slice #(
   );
 
   // the window must be in place before the first word of a pass
-  assert property (@(posedge clk) !((window_shift || window_jump) && window_loading));
+  assert property (@(posedge clk) disable iff (!rst_sync_n) !((window_shift || window_jump) && window_loading));
 
   // coarse passes start at chip 0
-  assert property (@(posedge clk) !(word_valid && word_pass_start && !word_fine) || word_chip == 9'd0);
+  assert property (@(posedge clk) disable iff (!rst_sync_n) !(word_valid && word_pass_start && !word_fine) || word_chip == 9'd0);
 
   code_window #(
     .ENGINES(ENGINES)
@@ -365,7 +365,7 @@ module siena_slice #(
   );
 
   // the lag sum unit never works while the rotator does
-  assert property (@(posedge clk) !(rotator_busy && (pass_ready || search_start)));
+  assert property (@(posedge clk) disable iff (!rst_sync_n) !(rotator_busy && (pass_ready || search_start)));
 
   slice_ram u_ram (
     .clk(clk),

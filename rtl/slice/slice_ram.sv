@@ -25,7 +25,7 @@ module slice_ram (
   logic [31:0] macro_data;
 
   // The two clients work in different phases (coarse and search against fine rotation).
-  assert property (@(posedge clk) !(sum_request && rotator_request));
+  assert property (@(posedge clk) disable iff (!rst_n) !(sum_request && rotator_request));
 
   assign request = sum_request | rotator_request;
   assign write = rotator_request ? rotator_write : sum_write;

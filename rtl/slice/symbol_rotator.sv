@@ -95,7 +95,7 @@ module symbol_rotator (
   assign busy = running;
 
   // a window end while the previous window is still rotating would be lost
-  assert property (@(posedge clk) !(window_ready && running));
+  assert property (@(posedge clk) disable iff (!rst_n) !(window_ready && running));
 
   always_comb begin
     for (int h = 0; h < 4; h++) begin
