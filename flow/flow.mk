@@ -3,59 +3,110 @@
 NUM_CORES ?= 8
 PLATFORM_NAME = ihp-sg13g2
 
-# level setup
+# levels
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES)
 SLICE_ORFS = $(ORFS_MAKE) DESIGN_CONFIG=flow/slice/config.mk WORK_HOME=build/slice
 TOP_ORFS = $(ORFS_MAKE) DESIGN_CONFIG=flow/top/config.mk WORK_HOME=build/top
 SLICE_RESULTS = build/slice/results/$(PLATFORM_NAME)/siena_slice/base
-TOP_RESULTS = build/top/results/$(PLATFORM_NAME)/siena_acq/base
+SLICE_REPORTS = build/slice/reports/$(PLATFORM_NAME)/siena_slice/base
 SLICE_LOGS = build/slice/logs/$(PLATFORM_NAME)/siena_slice/base
+TOP_RESULTS = build/top/results/$(PLATFORM_NAME)/siena_acq/base
+TOP_REPORTS = build/top/reports/$(PLATFORM_NAME)/siena_acq/base
 TOP_LOGS = build/top/logs/$(PLATFORM_NAME)/siena_acq/base
 
-# Each stage is one OpenROAD session in ORFS's environment, so later ORFS steps
-# (clock tree, routing) can start from the databases written here.
-stage = $(1) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(basename $(notdir $(2)))
+# Each stage is one OpenROAD session in ORFS's environment, named as ORFS names
+# its own, so that ORFS's clock tree and routing steps can start from it.
+stage = $(1) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(3)
 
-.PHONY: synth-slice floorplan-slice place-slice abstract-slice
-.PHONY: synth-top floorplan-top place-top
+# A constraint that matches nothing only warns in OpenSTA: fail on it here.
+unmatched = ! grep -E '^\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(1)
+
+SHARED_SCRIPTS = flow/tcl/open.tcl flow/tcl/geometry.tcl flow/tcl/floorplan_util.tcl flow/tcl/scan.tcl
+PLACE_SCRIPTS = flow/tcl/global_place.tcl flow/tcl/detail_place.tcl
+
 .PHONY: synth floorplan place check-floorplan ci-slice
+.PHONY: synth-slice floorplan-slice place-slice abstract-slice check-slice
+.PHONY: synth-top floorplan-top place-top check-top
 
 synth: synth-slice synth-top
 floorplan: floorplan-slice floorplan-top
 place: place-slice place-top
+check-floorplan: check-slice check-top
 
 # slice
-synth-slice:
-	$(SLICE_ORFS) $(SLICE_RESULTS)/1_2_yosys.v
-	@grep -E "cells$$|Chip area" build/slice/reports/$(PLATFORM_NAME)/siena_slice/base/synth_stat.txt | tail -2
+synth-slice: $(SLICE_RESULTS)/1_2_yosys.v
+floorplan-slice: $(SLICE_RESULTS)/2_floorplan.odb
+place-slice: $(SLICE_RESULTS)/3_place.odb
 
-floorplan-slice: synth-slice
-	$(call stage,$(SLICE_ORFS),floorplan)
-	$(call stage,$(SLICE_ORFS),macro_place)
-	$(call stage,$(SLICE_ORFS),pdn)
+SLICE_RTL = rtl/siena_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/slice/*.sv)
+TOP_RTL = rtl/siena_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv)
+ADC_VIEWS = views/rx_adc.lef $(wildcard views/rx_adc_*.lib)
 
-place-slice: floorplan-slice
-	$(call stage,$(SLICE_ORFS),global_place)
-	$(call stage,$(SLICE_ORFS),detail_place)
-	$(call stage,$(SLICE_ORFS),place_report)
+$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_RTL) constraints/siena_slice.sdc flow/slice/config.mk
+	$(SLICE_ORFS) do-yosys-canonicalize do-yosys
+	@grep -E "cells$$|Chip area for top" $(SLICE_REPORTS)/synth_stat.txt | tail -2
 
-# Timing views of the placed slice, one corner a session.
-abstract-slice: place-slice
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_2_yosys.v constraints/siena_slice.sdc flow/slice/*.tcl flow/slice/config.mk $(SHARED_SCRIPTS)
+	$(call stage,$(SLICE_ORFS),flow/slice/floorplan.tcl,2_1_floorplan)
+	$(call stage,$(SLICE_ORFS),flow/slice/macros.tcl,2_2_floorplan_macro)
+	$(call stage,$(SLICE_ORFS),flow/slice/pdn.tcl,2_4_floorplan_pdn)
+
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
+	$(call stage,$(SLICE_ORFS),flow/tcl/global_place.tcl,3_3_place_gp)
+	$(call stage,$(SLICE_ORFS),flow/tcl/detail_place.tcl,3_5_place_dp)
+	$(call stage,$(SLICE_ORFS) REPORT_STAGE=3_place,flow/tcl/place_report.tcl,3_place_report)
+	$(call unmatched,$(SLICE_LOGS)/3_place_report.log)
+
+# One OpenROAD session for each corner's timing view: with several corners
+# loaded, every view gets the slow corner's clock-to-output.
+abstract-slice: $(SLICE_RESULTS)/siena_slice.lef
+
+$(SLICE_RESULTS)/siena_slice.lef: $(SLICE_RESULTS)/3_place.odb flow/tcl/abstract.tcl
 	for corner in slow fast typ; do \
-	  $(SLICE_ORFS) run RUN_SCRIPT=flow/tcl/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner VIEW_CORNER=$$corner || exit 1; \
+	  $(call stage,$(SLICE_ORFS) VIEW_CORNER=$$corner,flow/tcl/abstract.tcl,abstract_$$corner) || exit 1; \
 	done
 
+check-slice:
+	$(call stage,$(SLICE_ORFS) CHECK_STAGE=3_place,flow/check_floorplan.tcl,check_floorplan)
+
+# CI: the slice through global placement, failing on an unconstrained endpoint,
+# an unmatched constraint, an illegal macro or an unconnected supply
+ci-slice:
+	$(SLICE_ORFS) do-yosys-canonicalize do-yosys
+	$(call stage,$(SLICE_ORFS),flow/slice/floorplan.tcl,2_1_floorplan)
+	$(call stage,$(SLICE_ORFS),flow/slice/macros.tcl,2_2_floorplan_macro)
+	$(call stage,$(SLICE_ORFS),flow/slice/pdn.tcl,2_4_floorplan_pdn)
+	$(call stage,$(SLICE_ORFS),flow/tcl/global_place.tcl,3_3_place_gp)
+	$(call stage,$(SLICE_ORFS) REPORT_STAGE=3_3_place_gp,flow/tcl/place_report.tcl,3_place_report)
+	$(call unmatched,$(SLICE_LOGS)/3_place_report.log)
+	$(call stage,$(SLICE_ORFS) CHECK_STAGE=3_3_place_gp,flow/check_floorplan.tcl,check_floorplan)
+
 # top
-synth-top: abstract-slice
-	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v
-	@grep -E "cells$$|Chip area" build/top/reports/$(PLATFORM_NAME)/siena_acq/base/synth_stat.txt | tail -2
+synth-top: $(TOP_RESULTS)/1_2_yosys.v
+floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
+place-top: $(TOP_RESULTS)/3_place.odb
 
-floorplan-top: synth-top
-	$(call stage,$(TOP_ORFS),floorplan)
-	$(call stage,$(TOP_ORFS),macro_place)
-	$(call stage,$(TOP_ORFS),pdn)
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_RTL) $(ADC_VIEWS) $(SLICE_RESULTS)/siena_slice.lef constraints/siena_acq.sdc flow/top/config.mk
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys
+	@grep -E "cells$$|Chip area for top" $(TOP_REPORTS)/synth_stat.txt | tail -2
 
-place-top: floorplan-top
-	$(call stage,$(TOP_ORFS),global_place)
-	$(call stage,$(TOP_ORFS),detail_place)
-	$(call stage,$(TOP_ORFS),place_report)
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v constraints/siena_acq.sdc flow/top/*.tcl flow/top/config.mk $(SHARED_SCRIPTS)
+	$(call stage,$(TOP_ORFS),flow/top/floorplan.tcl,2_1_floorplan)
+	$(call stage,$(TOP_ORFS),flow/top/macros.tcl,2_2_floorplan_macro)
+	$(call stage,$(TOP_ORFS),flow/top/pdn.tcl,2_4_floorplan_pdn)
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
+	$(call stage,$(TOP_ORFS),flow/tcl/global_place.tcl,3_3_place_gp)
+	$(call stage,$(TOP_ORFS),flow/tcl/detail_place.tcl,3_5_place_dp)
+	$(call stage,$(TOP_ORFS) REPORT_STAGE=3_place,flow/tcl/place_report.tcl,3_place_report)
+	$(call unmatched,$(TOP_LOGS)/3_place_report.log)
+
+check-top:
+	$(call stage,$(TOP_ORFS) CHECK_STAGE=3_place,flow/check_floorplan.tcl,check_floorplan)
+
+# layout pictures for the run records
+.PHONY: pictures
+pictures:
+	$(call stage,$(SLICE_ORFS) PICTURE_STAGE=3_place PICTURE_WIDTH=700 PICTURE_FILE=runs/slice_placed.png,flow/tcl/picture.tcl,picture)
+	$(call stage,$(TOP_ORFS) PICTURE_STAGE=2_floorplan PICTURE_WIDTH=1400 PICTURE_FILE=runs/top_floorplan.png,flow/tcl/picture.tcl,picture)
+	$(call stage,$(TOP_ORFS) PICTURE_STAGE=3_place PICTURE_WIDTH=1400 PICTURE_FILE=runs/top_placed.png,flow/tcl/picture.tcl,picture)

@@ -11,8 +11,9 @@ open_stage 1_2_yosys.v
 foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
   lassign $tie cell port
   set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
-  repair_tie_fanout -separation $::env(TIE_SEPARATION) $library/$cell/$port
+  repair_tie_fanout -separation $::env(TIE_SEPARATION) -max_fanout 8 $library/$cell/$port
 }
+puts "ties: [share_macro_ties 8] SRAM tie cells merged"
 remove_buffers
 
 # scan flops
@@ -30,6 +31,9 @@ set sram_height [microns [[$sram getMaster] getHeight]]
 set halo $::env(SRAM_HALO)
 set sram_blocked [expr { ($sram_width + 2 * $halo) * ($sram_height + $halo) }]
 set cell_area [std_cell_area]
+# Kept in the database, so that the floorplan check can judge the sizing after
+# placement has added buffers.
+odb::dbDoubleProperty_create [design_block] floorplan_cell_area $cell_area
 set utilization [expr { $::env(CORE_UTILIZATION_TARGET) / 100.0 }]
 set margin_x [expr { 16 * $site_width }]
 set margin_y [expr { 2 * $row_height }]

@@ -19,7 +19,14 @@ estimate_parasitics -placement
 # Repaired here at the slow corner, so that the clock tree starts from a
 # placement within reach of the period.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "unbuffer,sizeup,swap,buffer" -verbose
+
+# Timing repair leaves some SRAM inputs over their 0.38 to 0.6 ns slew limits,
+# so the electrical repair runs once more on the legal placement.
+repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
 detailed_placement
 check_placement -verbose
+
+# supplies of the new cells
+global_connect
 save_stage 3_5_place_dp
 save_stage 3_place

@@ -72,6 +72,45 @@ proc cut_rows_under {boxes min_width} {
   return $cut
 }
 
+# Row area that would remain once the keep-outs are cut from rows filling the core.
+proc free_row_area {core_box keepouts row_height} {
+  lassign $core_box core_x0 core_y0 core_x1 core_y1
+  set area 0.0
+  for {set y $core_y0} {$y + $row_height <= $core_y1 + 1e-6} {set y [expr { $y + $row_height }]} {
+    set pieces [list [list $core_x0 $core_x1]]
+    foreach keepout $keepouts {
+      lassign $keepout kx0 ky0 kx1 ky1
+      if {$ky1 <= $y + 1e-6 || $ky0 >= $y + $row_height - 1e-6} {
+        continue
+      }
+      set remaining {}
+      foreach piece $pieces {
+        lassign $piece px0 px1
+        if {$kx1 <= $px0 || $kx0 >= $px1} {
+          lappend remaining $piece
+          continue
+        }
+        if {$kx0 > $px0} {
+          lappend remaining [list $px0 $kx0]
+        }
+        if {$kx1 < $px1} {
+          lappend remaining [list $kx1 $px1]
+        }
+      }
+      set pieces $remaining
+    }
+    foreach piece $pieces {
+      set area [expr { $area + ([lindex $piece 1] - [lindex $piece 0]) * $row_height }]
+    }
+  }
+  return $area
+}
+
+proc master_size {inst} {
+  set master [$inst getMaster]
+  return [list [microns [$master getWidth]] [microns [$master getHeight]]]
+}
+
 proc instance_box {inst} {
   set bounds [$inst getBBox]
   return [list [microns [$bounds xMin]] [microns [$bounds yMin]] [microns [$bounds xMax]] [microns [$bounds yMax]]]
@@ -115,4 +154,47 @@ proc place_pin_group {names side from to layers} {
     place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary -placed_status
     incr index
   }
+}
+
+# Tie cells on SRAM inputs: the resizer gives every tied pin its own tie cell,
+# thousands at the top. Neighbouring pins of one SRAM that are tied to the same
+# value share one cell instead, up to the fanout limit, in the order of their
+# pins along the SRAM's edge.
+proc share_macro_ties {fanout} {
+  set groups {}
+  foreach inst [[design_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni {sg13g2_tiehi sg13g2_tielo}} {
+      continue
+    }
+    set net [[$inst findITerm [expr { $master eq "sg13g2_tiehi" ? "L_HI" : "L_LO" }]] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+      continue
+    }
+    set load [lindex $loads 0]
+    set pin [lindex [[lindex [[$load getMTerm] getMPins] 0] getGeometry] 0]
+    dict lappend groups "[[$load getInst] getName] $master" [list [$pin xMin] $inst $net $load]
+  }
+  set removed 0
+  dict for {key members} $groups {
+    set members [lsort -integer -index 0 $members]
+    for {set first 0} {$first < [llength $members]} {incr first $fanout} {
+      set shared [lindex $members $first 2]
+      foreach member [lrange $members [expr { $first + 1 }] [expr { $first + $fanout - 1 }]] {
+        lassign $member x tie net load
+        $load disconnect
+        $load connect $shared
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+        incr removed
+      }
+    }
+  }
+  return $removed
 }

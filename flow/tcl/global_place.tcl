@@ -13,6 +13,7 @@ save_stage 3_1_place_gp_skip_io
 
 # scan chains
 stitch_level_chains
+write_chain_report $::env(REPORTS_DIR)/scan_chains.rpt
 save_stage 3_2_place_iop
 
 # port buffers
@@ -22,4 +23,5 @@ buffer_ports
 # second pass
 global_placement -timing_driven -routability_driven \
   -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+global_connect
 save_stage 3_3_place_gp

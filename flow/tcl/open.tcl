@@ -1,8 +1,11 @@
 # Opening and saving stage databases
 
-proc open_stage {input} {
-  define_corners {*}$::env(CORNERS)
-  foreach corner $::env(CORNERS) {
+proc open_stage {input {corners {}}} {
+  if {$corners eq ""} {
+    set corners $::env(CORNERS)
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
     foreach lib $::env([string toupper $corner]_LIB_FILES) {
       read_liberty -corner $corner $lib
     }

@@ -3,20 +3,9 @@
 source flow/tcl/open.tcl
 read_db $::env(RESULTS_DIR)/$::env(PICTURE_STAGE).odb
 
-gui::fit
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Shape Types/*" visible true
-gui::set_display_controls "Misc/Instances/*" visible false
-gui::set_display_controls "Misc/Instances/Pins" visible true
-gui::set_display_controls "Misc/Instances/Blockages" visible true
-gui::set_display_controls "Misc/Scale bar" visible true
-gui::set_display_controls "Shape Types/Routing/*" visible false
-gui::set_display_controls "Nets/Signal" visible false
-
-# Power straps stay visible, signal wiring does not.
-set die [[design_block] getDieArea]
-set width [microns [$die dx]]
-save_image -resolution [expr { $width / 1400.0 }] $::env(PICTURE_FILE)
+set def_file $::env(OBJECTS_DIR)/$::env(PICTURE_STAGE)_picture.def
+file mkdir $::env(OBJECTS_DIR)
+write_def $def_file
+set lefs [list $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)]
+exec $::env(PYTHON_EXE) flow/layout_picture.py --def $def_file --lef {*}$lefs \
+  --map $::env(PLATFORM_DIR)/sg13g2.map --width $::env(PICTURE_WIDTH) --out $::env(PICTURE_FILE)

@@ -110,7 +110,7 @@ proc release_tie {net} {
       odb::dbInst_destroy $inst
     }
   }
-  if {[llength [$net getITerms]] == 0} {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
     odb::dbNet_destroy $net
   }
 }
@@ -128,7 +128,11 @@ proc stitch_chain {k flops segments} {
   }
   foreach {inst chain} $segments {
     set scan_input [$inst findITerm "scan_in\[$chain\]"]
+    set old [$scan_input getNet]
     $scan_input disconnect
+    if {$old ne "NULL"} {
+      release_tie $old
+    }
     $scan_input connect $previous
     set scan_output [$inst findITerm "scan_out\[$chain\]"]
     set old [$scan_output getNet]
@@ -144,4 +148,44 @@ proc stitch_chain {k flops segments} {
   $port connect $previous
   release_tie $old
   return [expr { [llength $flops] }]
+}
+
+# One line a chain element, port to port, for the shift simulation and the checks.
+proc write_chain_report {file} {
+  set block [design_block]
+  set report [open $file w]
+  foreach port [lsort -dictionary [lmap bterm [$block getBTerms] { $bterm getName }]] {
+    if {![regexp {^scan_in\[(\d+)\]$} $port -> k]} {
+      continue
+    }
+    set net [[$block findBTerm $port] getNet]
+    set length 0
+    puts $report "chain $k"
+    while {1} {
+      set next {}
+      foreach iterm [$net getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SCD" || [string match "scan_in*" $pin]} {
+          set next $iterm
+        }
+      }
+      if {$next eq ""} {
+        break
+      }
+      set inst [$next getInst]
+      set pin [[$next getMTerm] getName]
+      if {$pin eq "SCD"} {
+        puts $report "  [$inst getName]"
+        incr length
+        set net [[$inst findITerm Q] getNet]
+      } else {
+        regexp {\[(\d+)\]} $pin -> chain
+        puts $report "  [$inst getName] chain $chain"
+        set net [[$inst findITerm "scan_out\[$chain\]"] getNet]
+      }
+    }
+    set ends [lmap bterm [$net getBTerms] { $bterm getName }]
+    puts $report "  end [join $ends] after $length flops"
+  }
+  close $report
 }

@@ -1,0 +1,49 @@
+# siena_acq: ORFS settings for synthesis and the later stages
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = siena_acq
+export DESIGN_NICKNAME = siena_acq
+export LEVEL_DIR = flow/top
+
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+HISTORY_SRAM = RM_IHPSG13_1P_1024x64_c2_bm_bist
+ACCUM_SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
+SLICE_VIEWS = build/slice/results/ihp-sg13g2/siena_slice/base
+
+# sources
+# The slice and the ADC are black boxes here, known by their Liberty views.
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES ?= rtl/siena_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv)
+export SDC_FILE ?= constraints/siena_acq.sdc
+
+# macros and corners
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(HISTORY_SRAM).lef $(SRAM_DIR)/lef/$(ACCUM_SRAM).lef \
+  views/rx_adc.lef $(SLICE_VIEWS)/siena_slice.lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(HISTORY_SRAM).gds $(SRAM_DIR)/gds/$(ACCUM_SRAM).gds
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(HISTORY_SRAM)_typ_1p20V_25C.lib \
+  $(SRAM_DIR)/lib/$(ACCUM_SRAM)_typ_1p20V_25C.lib views/rx_adc_typ_1p20V_25C.lib \
+  $(SLICE_VIEWS)/siena_slice_typ.lib
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(HISTORY_SRAM)_slow_1p08V_125C.lib \
+  $(SRAM_DIR)/lib/$(ACCUM_SRAM)_slow_1p08V_125C.lib views/rx_adc_slow_1p08V_125C.lib \
+  $(SLICE_VIEWS)/siena_slice_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(HISTORY_SRAM)_fast_1p32V_m55C.lib \
+  $(SRAM_DIR)/lib/$(ACCUM_SRAM)_fast_1p32V_m55C.lib views/rx_adc_fast_1p32V_m40C.lib \
+  $(SLICE_VIEWS)/siena_slice_fast.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+export CORNERS = slow fast
+
+# synthesis
+# ABC maps against the slow corner, where the 10.016 ns period has to close.
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 2000
+
+# floorplan and placement, read by the project's own stages
+export CORE_UTILIZATION_TARGET = 50
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export PLACE_DENSITY = 0.60
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0
