@@ -4,9 +4,9 @@ design = "designs/siena_acq.json"
 patience = 4
 
 [files]
-synth = "build/top/synth.v"
-odb = "build/top/final.odb"
-gds = "build/top/final.gds"
+synth = "build/top/results/ihp-sg13g2/siena_acq/base/1_2_yosys.v"
+odb = "build/top/results/ihp-sg13g2/siena_acq/base/6_final.odb"
+gds = "build/top/results/ihp-sg13g2/siena_acq/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
@@ -25,9 +25,9 @@ model = ["tb/rx_adc_model.sv"]
 
 [[macro]]
 name = "siena_slice"
-lef = "build/slice/siena_slice.lef"
-gds = "build/slice/final.gds"
-lib = { slow = "build/slice/siena_slice_slow.lib", typical = "build/slice/siena_slice_typ.lib", fast = "build/slice/siena_slice_fast.lib" }
+lef = "build/slice/results/ihp-sg13g2/siena_slice/base/siena_slice.lef"
+gds = "build/slice/results/ihp-sg13g2/siena_slice/base/6_final.gds"
+lib = { slow = "build/slice/results/ihp-sg13g2/siena_slice/base/siena_slice_slow.lib", typical = "build/slice/results/ihp-sg13g2/siena_slice/base/siena_slice_typ.lib", fast = "build/slice/results/ihp-sg13g2/siena_slice/base/siena_slice_fast.lib" }
 
 [[mode]]
 name = "func"

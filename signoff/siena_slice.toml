@@ -3,9 +3,9 @@ include = "signoff/siena_slice.limits.toml"
 design = "designs/siena_slice.json"
 
 [files]
-synth = "build/slice/synth.v"
-odb = "build/slice/final.odb"
-gds = "build/slice/final.gds"
+synth = "build/slice/results/ihp-sg13g2/siena_slice/base/1_2_yosys.v"
+odb = "build/slice/results/ihp-sg13g2/siena_slice/base/6_final.odb"
+gds = "build/slice/results/ihp-sg13g2/siena_slice/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
