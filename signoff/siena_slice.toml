@@ -10,6 +10,19 @@ gds = "build/slice/results/ihp-sg13g2/siena_slice/base/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# The slice is tested where it stands, so the bench needs the top's macros too.
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "rx_adc"
+lef = "views/rx_adc.lef"
+lib = { slow = "views/rx_adc_slow_1p08V_125C.lib", typical = "views/rx_adc_typ_1p20V_25C.lib", fast = "views/rx_adc_fast_1p32V_m40C.lib" }
+model = ["tb/rx_adc_model.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/siena_slice.sdc"]
