@@ -22,7 +22,7 @@ include flow/flow.mk
 # the early constraint runs; see the README
 ci:
 	signoff run signoff/siena_slice.toml --only lock,design,bench --out build/ci/slice_bench
-	signoff run signoff/siena_acq.toml --only lock,design,bench,mutants --out build/ci/top_bench
+	signoff run signoff/siena_acq.toml --only lock,design,bench,coverage,mutants --out build/ci/top_bench
 	$(MAKE) ci-slice
 	signoff run signoff/siena_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb --out build/ci/slice_early
 	$(MAKE) synth-top
