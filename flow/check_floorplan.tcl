@@ -7,6 +7,7 @@ source flow/tcl/scan.tcl
 open_stage $::env(CHECK_STAGE)
 
 set block [design_block]
+set legalized [expr { $::env(CHECK_STAGE) ni {3_1_place_first 3_2_place_chains 3_3_place_gp} }]
 set level [expr { $::env(DESIGN_NAME) eq "siena_acq" ? "top" : "slice" }]
 set failures {}
 set checked 0
@@ -56,9 +57,20 @@ proc pin_side {bterm} {
   return inside
 }
 
+# Rows and, once legalized, cells inside a keep-out box. A global placement
+# still lets cells overlap blocked areas, so only its rows are judged.
 proc cells_within {box} {
   lassign [lmap value $box { dbu $value }] x0 y0 x1 y1
   set found {}
+  foreach row [[design_block] getRows] {
+    set bounds [$row getBBox]
+    if {[$bounds xMax] > $x0 && [$bounds xMin] < $x1 && [$bounds yMax] > $y0 && [$bounds yMin] < $y1} {
+      lappend found "row [$row getName]"
+    }
+  }
+  if {!$::legalized} {
+    return $found
+  }
   foreach inst [[design_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
       continue
@@ -124,7 +136,7 @@ if {$level eq "slice"} {
   set sram [lindex [instances_of RM_IHPSG13_1P_256x32_c2_bm_bist] 0]
   set halo $::env(SRAM_HALO)
   set inside [cells_within [grow_box [instance_box $sram] $halo $halo $halo $halo]]
-  expect {[llength $inside] == 0} "[llength $inside] cells within the SRAM's halo, such as [lindex $inside 0]"
+  expect {[llength $inside] == 0} "[llength $inside] rows or cells within the SRAM's halo, such as [lindex $inside 0]"
   expect {[signal_pins_side $sram] eq "south"} "the SRAM's pins face [signal_pins_side $sram], not the logic to the south"
   expect {abs([lindex [instance_box $sram] 3] - $core_y1) < 0.01} "the SRAM is not against the north core edge"
 } else {
@@ -133,13 +145,13 @@ if {$level eq "slice"} {
     expect {[signal_pins_side $bank] eq "north"} "history bank [$bank getName] has its pins to the [signal_pins_side $bank]"
     expect {abs($y0 - $core_y0) < 0.01} "history bank [$bank getName] is not in the south row"
     set inside [cells_within [list [expr { $x0 - $history_halo_side }] $y0 [expr { $x1 + $history_halo_side }] $y1]]
-    expect {[llength $inside] == 0} "[llength $inside] cells beside history bank [$bank getName]"
+    expect {[llength $inside] == 0} "[llength $inside] rows or cells beside history bank [$bank getName]"
   }
   set accum [instances_of RM_IHPSG13_2P_256x32_c2_bm_bist]
   foreach bank $accum faces {south north south north south south north south north south} {
     expect {[signal_pins_side $bank] eq $faces} "accumulator bank [$bank getName] has its pins to the [signal_pins_side $bank], not $faces"
     set inside [cells_within [grow_box [instance_box $bank] $accum_halo $accum_halo $accum_halo $accum_halo]]
-    expect {[llength $inside] == 0} "[llength $inside] cells within the halo of [$bank getName]"
+    expect {[llength $inside] == 0} "[llength $inside] rows or cells within the halo of [$bank getName]"
   }
 
   # centre column between the slice pairs, slices in the north row
@@ -164,7 +176,7 @@ if {$level eq "slice"} {
   expect {abs($y0 - $core_y0) < 0.01} "the ADC is not against the south edge"
   expect {abs(($x0 + $x1) / 2 - $middle) < 5.0} "the ADC is not at mid-length"
   set inside [cells_within [list [expr { $x0 - $adc_keepout }] $y0 [expr { $x1 + $adc_keepout }] [expr { $y1 + $adc_keepout }]]]
-  expect {[llength $inside] == 0} "[llength $inside] cells within the ADC's keep-out, such as [lindex $inside 0]"
+  expect {[llength $inside] == 0} "[llength $inside] rows or cells within the ADC's keep-out, such as [lindex $inside 0]"
   set obstructed {}
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]

@@ -13,14 +13,14 @@ against the specification's 52%.
 
    check_floorplan: 343 checks, 4 failed
    FAIL: CORE_UTILIZATION_TARGET is 60, the specification's is 52
-   FAIL: 1839 cells within the SRAM's halo, such as _09077_
+   FAIL: 1883 rows or cells within the SRAM's halo, such as row ROW_174
    FAIL: the SRAM's pins face north, not the logic to the south
    FAIL: the SRAM is not against the north core edge
-   Error: check_floorplan.tcl, 330 floorplan check failed
+   Error: check_floorplan.tcl, 342 floorplan check failed
 
 The run ended with an error, so make stops there. Every fault that was put in
-was found; the flipped SRAM now overlaps placed cells, which the halo check
-reports as 1,839 cells. The same check on the real placed slice passes all 343
+was found; the flipped SRAM now lies over rows and placed cells, which the
+halo check reports together (1,883 of them). The same check on the real placed slice passes all 343
 checks (starting utilization 52.0%, placed 54.8%, four chains of 813 flops).
 The broken copy was deleted afterwards.
 

@@ -3,7 +3,7 @@ Slice floorplan and placement
 
 .. image:: slice_placed.png
 
-The slice is placed at ``ENGINES = 16`` from its first synthesis. Its
+The slice is placed at ``ENGINES = 12`` from its first synthesis. Its
 outline comes from the synthesized cells, with the scan flops already
 swapped in, at 52% of the rows left beside the SRAM and its 20 um halo. The
 height is that of an accumulator stack (five banks, two shared pin channels
@@ -64,5 +64,4 @@ utilization and +0.439 ns of setup slack, with the same worst paths.
 The placement stages took 2 minutes 23 seconds at 4 threads. Synthesis took
 27 seconds and the three floorplan stages under 15 seconds together.
 
-Not checked here: timing with a built clock tree, routing, and the slice at
-the engine count that the RTL settles on.
+Not checked here: timing with a built clock tree, and routing.

@@ -3,6 +3,7 @@
 export PLATFORM = ihp-sg13g2
 export DESIGN_NAME = siena_slice
 export DESIGN_NICKNAME = siena_slice
+export LEVEL_DIR = flow/slice
 
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SLICE_SRAM = RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -37,4 +38,3 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.60
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
-export LEVEL_DIR = flow/slice

@@ -3,7 +3,7 @@
 source flow/tcl/open.tcl
 open_stage $::env(REPORT_STAGE)
 
-# Metal2 is left mostly to pin access, as in the routing stage.
+# Layer adjustments meant for routing: Metal2 is left mostly to pin access.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5

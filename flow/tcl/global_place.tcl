@@ -9,12 +9,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 # first pass
 # Wirelength only: it places the flops well enough to order the chains.
 global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
-save_stage 3_1_place_gp_skip_io
+save_stage 3_1_place_first
 
 # scan chains
 stitch_level_chains
 write_chain_report $::env(REPORTS_DIR)/scan_chains.rpt
-save_stage 3_2_place_iop
+save_stage 3_2_place_chains
 
 # port buffers
 # Every switching port gets its own buffer, so the budgets see a known driver and load.

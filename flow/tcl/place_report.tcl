@@ -46,15 +46,15 @@ foreach inst [[design_block] getInsts] {
 puts [format "size: %d standard cells, %.0f um2" $cells $area]
 
 # placement
-# Only a legalized stage can pass check_placement, so a global placement skips it.
-if {$::env(REPORT_STAGE) ni {3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp}} {
-  if {[catch { check_placement -verbose } message]} {
-    lappend failures "check_placement: $message"
-  }
+# Only a legalized stage can pass check_placement, and only there do the cells
+# sit on their rails, so a global placement skips both.
+set legalized [expr { $::env(REPORT_STAGE) ni {3_1_place_first 3_2_place_chains 3_3_place_gp} }]
+if {$legalized && [catch { check_placement -verbose } message]} {
+  lappend failures "check_placement: $message"
 }
 
 # macros
-# Each lies inside the core, on the manufacturing grid, fixed, and clear of every other.
+# Each lies inside the die, on the manufacturing grid, fixed, and clear of every other.
 set grid [[[ord::get_db] getTech] getManufacturingGrid]
 set core [[design_block] getCoreArea]
 set die [[design_block] getDieArea]
@@ -100,7 +100,8 @@ foreach inst [[design_block] getInsts] {
 }
 foreach net [[design_block] getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
-    if {[catch { check_power_grid -net [$net getName] } message]} {
+    set scope [expr { $legalized ? {} : {-floorplanning} }]
+    if {[catch { check_power_grid -net [$net getName] {*}$scope } message]} {
       lappend failures "grid [$net getName]: $message"
     }
   }

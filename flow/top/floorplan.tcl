@@ -12,7 +12,7 @@ open_stage 1_2_yosys.v
 foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
   lassign $tie cell port
   set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
-  repair_tie_fanout -separation $::env(TIE_SEPARATION) -max_fanout 8 $library/$cell/$port
+  repair_tie_fanout -separation $::env(TIE_SEPARATION) $library/$cell/$port
 }
 puts "ties: [share_macro_ties 8] SRAM tie cells merged"
 remove_buffers
