@@ -88,8 +88,11 @@ in the specification (section Verification), the protocol models
      - Utilization is defined as cell area over the area left for cells and
        measured by the project's script. The floorplan is repacked and the
        outline fixed at RTL freeze from measured areas. The target stays 50%.
-     - floorplan run in runs/ with the measured utilization at both levels,
-       not run yet
+     - floorplan and placement runs (runs/top_place.rst, runs/slice_place.rst):
+       the top starts at 50.2% and the slice at 52.0%, both measured by the
+       floorplan check. The top then overflows in global routing (135,571 at
+       a 110 um main channel, runs/top_main_channel.rst), so this finding is
+       still open at routing and is listed in signoff/pending
    * - DR8
      - At 16 engines and 12-bit lanes a count of the units gives about 1,000
        cells an engine and 21,000 for the slice, 64% utilization in the
@@ -98,8 +101,9 @@ in the specification (section Verification), the protocol models
      - Count cells at the first synthesis, set ``ENGINES`` (12 to 20) to come
        nearest 17,000, and size the slice from that synthesis at 52%.
      - a first Yosys count of the slice set ``ENGINES`` = 12 (17,171
-       cells). The synthesis and floorplan runs in runs/ (cell count per
-       level, slice utilization) have not been run yet.
+       cells). The ORFS synthesis counts 22,080 cells at 12 engines, and the
+       slice is sized from it at 52% (runs/slice_synth.rst,
+       runs/slice_place.rst).
    * - DR9
      - The centre column left 1,490 um for two 702.83 um stacks, 84 um for
        gaps where 40 um halos need 160 um, and 35 um at the north edge for
@@ -109,8 +113,9 @@ in the specification (section Verification), the protocol models
      - Centre column of about 1.7 mm with 40 um halos and a 100 um vertical
        channel between the stacks for the north pins, clock root, register
        port and merge.
-     - placement run in runs/ (pin access and global route overflow at the
-       top), not run yet
+     - top placement (runs/top_place.rst): the column and its pins fit and
+       the floorplan check passes, but global routing still overflows at the
+       ends of the stacks and under the column at 50% starting utilization
    * - R1
      - Capture kept writing during the fine passes, which replayed the newest
        4,877 words. A pass that starts after a 64-symbol preamble has ended
