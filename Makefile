@@ -23,6 +23,7 @@ include flow/flow.mk
 ci:
 	signoff run signoff/siena_slice.toml --only lock,design,bench --out build/ci/slice_bench
 	signoff run signoff/siena_acq.toml --only lock,design,bench,coverage,mutants --out build/ci/top_bench
+	scripts/reset_x.sh
 	$(MAKE) ci-slice
 	signoff run signoff/siena_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb --out build/ci/slice_early
 	$(MAKE) synth-top
@@ -34,3 +35,40 @@ views:
 
 check-views:
 	$(PYTHON) views/check_views.py
+
+# own checks beside the sign-off command
+CHECK_STAGE ?= 6_final
+PLACED = build/checks/flat/placed
+
+.PHONY: own-checks check-scan check-reset check-flat check-flat-placed check-clock check-ir check-adc-supply
+
+own-checks: check-scan check-reset check-flat check-clock check-ir check-adc-supply
+
+check-scan:
+	$(PYTHON) scripts/scan_shift.py --slice $(SLICE_RESULTS)/$(CHECK_STAGE).odb --top $(TOP_RESULTS)/$(CHECK_STAGE).odb
+
+check-reset:
+	scripts/reset_x.sh
+
+check-flat:
+	sta -exit -no_splash scripts/flat_timing.tcl
+
+# flat timing before routing: placed netlists, parasitics estimated from placement, ideal clock
+check-flat-placed:
+	mkdir -p $(PLACED)
+	PLACED_DB=$(SLICE_RESULTS)/3_place.odb PLACED_NETLIST=$(PLACED)/siena_slice.v PLACED_SPEF=$(PLACED)/siena_slice.spef \
+	  openroad -exit -no_init -no_splash scripts/placed_parasitics.tcl
+	PLACED_DB=$(TOP_RESULTS)/3_place.odb PLACED_NETLIST=$(PLACED)/siena_acq.v PLACED_SPEF=$(PLACED)/siena_acq.spef \
+	  openroad -exit -no_init -no_splash scripts/placed_parasitics.tcl
+	FLAT_OUT=$(PLACED) FLAT_PROPAGATED=0 FLAT_TOP_NETLIST=$(PLACED)/siena_acq.v FLAT_SLICE_NETLIST=$(PLACED)/siena_slice.v \
+	  FLAT_TOP_SPEF=$(PLACED)/siena_acq.spef FLAT_SLICE_SPEF=$(PLACED)/siena_slice.spef \
+	  sta -exit -no_splash scripts/flat_timing.tcl
+
+check-clock:
+	CLOCK_STAGE=$(CHECK_STAGE) openroad -exit -no_init -no_splash scripts/clock_report.tcl
+
+check-ir:
+	$(PYTHON) scripts/ir_split.py
+
+check-adc-supply:
+	$(PYTHON) scripts/adc_supply.py --odb $(TOP_RESULTS)/$(CHECK_STAGE).odb
