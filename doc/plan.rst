@@ -730,8 +730,9 @@ The ADC has its own supply, VDDA and VSSA at 1.2 V, drawing 22 mA DC, which
 is 26.4 mW. Both nets are strapped on TopMetal2 from the south-edge pins
 straight to the macro's pins. The technology LEF limits DC current to
 16 mA/um on TopMetal2, so a strap needs at least 1.375 um, which the layer's
-2 um minimum width already gives, and to 10 mA per TopVia2 cut, so any via
-array on the route needs at least three cuts. The drop must stay within 12 mV
+2 um minimum width already gives. For TopVia2 the LEF gives 10 per square
+micron of cut, which is 8.1 mA for the 0.9 um cut (the architecture rounds it
+to 10 mA per cut), so any via array on the route needs at least three cuts. The drop must stay within 12 mV
 on each rail, which allows 12 mV / 22 mA = 0.545 ohm from pin to macro. At
 0.0145 ohm per square on TopMetal2 that is 37 squares, for example a 10 um
 strap up to 370 um long, less 2.2 ohm divided by the cut count for any via

@@ -6,13 +6,14 @@ PLATFORM_NAME = ihp-sg13g2
 # levels
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES)
 SLICE_ORFS = $(ORFS_MAKE) DESIGN_CONFIG=flow/slice/config.mk WORK_HOME=build/slice
-TOP_ORFS = $(ORFS_MAKE) DESIGN_CONFIG=flow/top/config.mk WORK_HOME=build/top
+TOP_VARIANT ?= base
+TOP_ORFS = $(ORFS_MAKE) DESIGN_CONFIG=flow/top/config.mk WORK_HOME=build/top FLOW_VARIANT=$(TOP_VARIANT)
 SLICE_RESULTS = build/slice/results/$(PLATFORM_NAME)/siena_slice/base
 SLICE_REPORTS = build/slice/reports/$(PLATFORM_NAME)/siena_slice/base
 SLICE_LOGS = build/slice/logs/$(PLATFORM_NAME)/siena_slice/base
-TOP_RESULTS = build/top/results/$(PLATFORM_NAME)/siena_acq/base
-TOP_REPORTS = build/top/reports/$(PLATFORM_NAME)/siena_acq/base
-TOP_LOGS = build/top/logs/$(PLATFORM_NAME)/siena_acq/base
+TOP_RESULTS = build/top/results/$(PLATFORM_NAME)/siena_acq/$(TOP_VARIANT)
+TOP_REPORTS = build/top/reports/$(PLATFORM_NAME)/siena_acq/$(TOP_VARIANT)
+TOP_LOGS = build/top/logs/$(PLATFORM_NAME)/siena_acq/$(TOP_VARIANT)
 
 # Each stage is one OpenROAD session in ORFS's environment, named as ORFS names
 # its own, so that ORFS's clock tree and routing steps can start from it.
@@ -57,6 +58,25 @@ $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
 	$(call stage,$(SLICE_ORFS) REPORT_STAGE=3_place,flow/tcl/place_report.tcl,3_place_report)
 	$(call unmatched,$(SLICE_LOGS)/3_place_report.log)
 
+# slice: clock tree to GDS
+.PHONY: cts-slice route-slice final-slice
+cts-slice: $(SLICE_RESULTS)/4_cts.odb
+route-slice: $(SLICE_RESULTS)/5_route.odb
+final-slice: $(SLICE_RESULTS)/6_final.gds
+
+ROUTE_SCRIPTS = flow/tcl/global_route.tcl flow/tcl/detail_route.tcl
+
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb flow/tcl/clock_tree.tcl
+	$(call stage,$(SLICE_ORFS),flow/tcl/clock_tree.tcl,4_1_cts)
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
+	$(call stage,$(SLICE_ORFS),flow/tcl/global_route.tcl,5_1_grt)
+	$(call stage,$(SLICE_ORFS),flow/tcl/detail_route.tcl,5_2_route)
+
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb flow/tcl/final.tcl
+	$(call stage,$(SLICE_ORFS),flow/tcl/final.tcl,6_final)
+	$(SLICE_ORFS) do-gds
+
 # One OpenROAD session for each corner's timing view: with several corners
 # loaded, every view gets the slow corner's clock-to-output.
 abstract-slice: $(SLICE_RESULTS)/siena_slice.lef
@@ -64,6 +84,13 @@ abstract-slice: $(SLICE_RESULTS)/siena_slice.lef
 $(SLICE_RESULTS)/siena_slice.lef: $(SLICE_RESULTS)/3_place.odb flow/tcl/abstract.tcl
 	for corner in slow fast typ; do \
 	  $(call stage,$(SLICE_ORFS) VIEW_CORNER=$$corner,flow/tcl/abstract.tcl,abstract_$$corner) || exit 1; \
+	done
+
+# The top is built against the routed slice's views, which replace the placed ones.
+.PHONY: abstract-slice-final
+abstract-slice-final: $(SLICE_RESULTS)/6_final.gds flow/tcl/abstract.tcl
+	for corner in slow fast typ; do \
+	  $(call stage,$(SLICE_ORFS) VIEW_CORNER=$$corner ABSTRACT_STAGE=6_final,flow/tcl/abstract.tcl,abstract_$$corner) || exit 1; \
 	done
 
 check-slice:
@@ -103,6 +130,23 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
 
 check-top:
 	$(call stage,$(TOP_ORFS) CHECK_STAGE=3_place,flow/check_floorplan.tcl,check_floorplan)
+
+# top: clock tree to GDS
+.PHONY: cts-top route-top final-top
+cts-top: $(TOP_RESULTS)/4_cts.odb
+route-top: $(TOP_RESULTS)/5_route.odb
+final-top: $(TOP_RESULTS)/6_final.gds
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/tcl/clock_tree.tcl flow/top/clock_tree_prepare.tcl
+	$(call stage,$(TOP_ORFS),flow/tcl/clock_tree.tcl,4_1_cts)
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb $(ROUTE_SCRIPTS) flow/top/route_prepare.tcl
+	$(call stage,$(TOP_ORFS),flow/tcl/global_route.tcl,5_1_grt)
+	$(call stage,$(TOP_ORFS),flow/tcl/detail_route.tcl,5_2_route)
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/tcl/final.tcl
+	$(call stage,$(TOP_ORFS),flow/tcl/final.tcl,6_final)
+	$(TOP_ORFS) do-gds
 
 # layout pictures for the run records
 .PHONY: pictures

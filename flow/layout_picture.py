@@ -11,6 +11,7 @@ parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--map", required=True)
 parser.add_argument("--width", type=int, default=1400)
 parser.add_argument("--out", required=True)
+parser.add_argument("--routing", action="store_true")
 args = parser.parse_args()
 
 # Cells are drawn as outlines only, with the grid, the pins and the blockages.
@@ -22,7 +23,7 @@ lefdef.read_lef_with_def = False
 lefdef.macro_resolution_mode = 1
 lefdef.produce_labels = False
 lefdef.produce_lef_labels = False
-lefdef.produce_routing = False
+lefdef.produce_routing = args.routing
 lefdef.produce_obstructions = False
 lefdef.produce_lef_pins = False
 lefdef.produce_via_geometry = False
@@ -47,6 +48,9 @@ colours = {
     (126, 2): 0x000000,
     (134, 2): 0x000000,
 }
+# signal wires of a routed stage, light enough to leave the macros readable
+if args.routing:
+    colours.update({(10, 0): 0xd0a0a0, (30, 0): 0xa0c0a0, (50, 0): 0xa0a0d0})
 layout = view.cellview(0).layout()
 view.clear_layers()
 for info_index in layout.layer_indexes():

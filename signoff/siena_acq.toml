@@ -2,11 +2,16 @@
 include = "signoff/siena_acq.limits.toml"
 design = "designs/siena_acq.json"
 patience = 4
+name = "siena_acq-$variant"
+
+# flow variant of the top (base: the specification's 50% starting utilization; tall: the taller main channel)
+[vars]
+variant = "base"
 
 [files]
-synth = "build/top/results/ihp-sg13g2/siena_acq/base/1_2_yosys.v"
-odb = "build/top/results/ihp-sg13g2/siena_acq/base/6_final.odb"
-gds = "build/top/results/ihp-sg13g2/siena_acq/base/6_final.gds"
+synth = "build/top/results/ihp-sg13g2/siena_acq/$variant/1_2_yosys.v"
+odb = "build/top/results/ihp-sg13g2/siena_acq/$variant/6_final.odb"
+gds = "build/top/results/ihp-sg13g2/siena_acq/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"

@@ -67,3 +67,8 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "with scan_mode high the reset synchronizers pass the pin straight to every flop in the slice, and the pin is held high while a pattern shifts"
+
+[[allow]]
+what = "unread_input"
+names = ["bc_chip"]
+reason = "the slice keeps bc_chip only for its own assertion that a coarse pass starts at chip 0, so synthesis leaves the port unread"

@@ -38,3 +38,13 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.60
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
+
+# clock tree
+# The Liberty's fanout limit of 8 holds on clock nets, so leaves take eight
+# sinks at most and the trunk is buffered every 100 um.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+
+# routing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

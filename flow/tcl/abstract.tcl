@@ -1,4 +1,4 @@
-# Abstract of the placed block: LEF, and the Liberty of one corner
+# Abstract of the placed or routed block: LEF, and the Liberty of one corner
 
 source flow/tcl/open.tcl
 set corner $::env(VIEW_CORNER)
@@ -7,8 +7,23 @@ set corner $::env(VIEW_CORNER)
 # would count the clock pin's driving cell into every arc.
 proc set_driving_cell {args} {}
 
-open_stage 3_place $corner
-estimate_parasitics -placement
+# The placed stage serves CI, the routed one (ABSTRACT_STAGE=6_final) the top.
+set stage 3_place
+if {[info exists ::env(ABSTRACT_STAGE)]} {
+  set stage $::env(ABSTRACT_STAGE)
+}
+if {$stage eq "3_place"} {
+  open_stage $stage $corner
+  estimate_parasitics -placement
+} else {
+  set ::clock_tree_built 1
+  open_stage $stage $corner
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/${stage}_$corner.spef
+  write_spef $spef
+  read_spef $spef
+}
 set_clock_latency -source 0 [all_clocks]
 
 set name $::env(DESIGN_NAME)

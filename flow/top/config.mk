@@ -47,3 +47,24 @@ export MAX_ROUTING_LAYER = TopMetal1
 export PLACE_DENSITY = 0.60
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
+
+# clock tree
+# The Liberty's fanout limit of 8 holds on clock nets, so leaves take eight
+# sinks at most and the trunk along the strip is buffered every 100 um.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+# A slice's own tree takes 1.5 to 2.2 ns at the slow corner, so its clock pin
+# is fed four levels above the register leaves.
+export CLOCK_BLOCK_LEVELS = siena_slice 4
+
+# routing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# variants
+# tall: the main channel grown until global routing fits (about 234 um), which
+# puts the starting utilization at 26% against the specification's 50%.
+ifeq ($(FLOW_VARIANT),tall)
+export CORE_UTILIZATION_TARGET = 26
+export PLACE_DENSITY = 0.65
+endif
