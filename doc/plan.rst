@@ -790,10 +790,15 @@ Protocol models
 ---------------
 
 The replay rules of the history and the accumulator's read-modify-write are
-the two memory protocols of this block, so we checked them in Murphi before
-their RTL. The models are in ``model/murphi`` and ``make model`` runs them
-(rumur, outside CI). Both are scaled down to the smallest size at which the
-requests collide, and both describe the design cycle by cycle.
+the two memory protocols of this block, so we checked them in Murphi. The
+models were written from this plan's rules and checked while the first RTL of
+those units was being written, not ahead of it. The models are in
+``model/murphi`` and ``make model`` runs them (rumur, outside CI). Both are
+scaled down to the smallest size at which the requests collide. The history
+model follows the design cycle by cycle. The accumulator model has the
+three-stage read-modify-write of this plan, while the RTL adds a write
+register as a fourth stage, which only delays the writes, so that model no
+longer matches the RTL cycle by cycle.
 
 .. list-table::
    :header-rows: 1
