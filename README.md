@@ -28,7 +28,7 @@ Clock trees, routing, GDS and the full sign-off run are not done yet.
 | utilization | slices 52%, top 50% (starting) | slice 52.0% start, 54.8% placed; top 50% start | floorplan check |
 | outline | strip of about 5:1 | die 5,223.84 x 1,402.38 um (3.7:1) | [runs/top_place.rst](runs/top_place.rst) |
 | bench | twelve runs, BENCH PASS | 12 of 12 pass | CI |
-| mutants | 26 of 30, 14 of 20 control | 25 of 30 (open, `tb/pending`) | CI |
+| mutants | 26 of 30, 14 of 20 control | 25 of 30 at the top (open, `signoff/pending`); 27 of 30 and 17 of 20 at the slice | CI |
 | IR drop, ADC supply, flat timing | 1.5% per level, 12 mV, met flat | not run yet | |
 
 Figures come from the runs named, on the commit that carries this README.
@@ -52,4 +52,4 @@ scan and constraint checks, and `signoff run --early` on the placed slice and th
 | `make place` | both levels through detailed placement; `make check-floorplan` holds them to the floorplan targets |
 | `make views check-views` | regenerates and checks the ADC views |
 
-Open items are listed in `signoff/pending` and `tb/pending`, each with its figure.
+Open items are listed in `signoff/pending`, each with its figure.
