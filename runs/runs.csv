@@ -11,3 +11,14 @@ top-channel-35,top,3_place,0.093,0.000,-0.375,33114,,420389,"experiment: 35% sta
 top-channel-28,top,3_place,0.114,0.000,-0.569,5863,,422414,"experiment: 28% starting, main channel 215.46 um"
 ci-slice-1,slice,3_3_place_gp,,,,,,,"CI target: grid check fails on unlegalized cells, now -floorplanning"
 ci-slice-2,slice,3_3_place_gp,0.898,0.000,-0.340,,,397847,"CI target in 2 min at 8 threads; halo check on cells fails, now on rows"
+slice-cts-1,slice,4_cts,0.030,0.000,0.100,,,,"SRAM clock pin landed on a leaf behind the rotator's clock gate; leaves now traced back to the port"
+slice-cts-2,slice,4_cts,0.030,0.000,0.100,,,,"clusters of 8, 100 um trunk buffers, SRAM clock on an ungated register leaf 72.5 um away, 480 hold buffers"
+slice-route-1,slice,5_2_route,0.200,0.000,0.100,0,0,,"global route estimate; 0.65/0.5/0.15 adjustments, 33 more hold buffers, 6 diodes, no decaps; router clean"
+top-tall-place-1,top,3_place,0.175,0.000,-0.444,,,420097,"variant tall: 26% starting, main channel 234.36 um, die 5223.84 x 1527.12 um"
+top-tall-cts-1,top,4_cts,-3.25,,-13.57,,,,"macro clock pins on far register leaves (up to 1016 um); hold repair stopped at RSZ-0060 after 5016 buffers"
+top-tall-cts-2,top,4_cts,-0.62,,0.100,,,,"each macro clock pin on its own buffer from a leaf's parent, slices four levels up; only scan_en paths fail (flow only); 1377 hold buffers"
+top-tall-grt-1,top,5_1_grt,,,,,,,"0.65/0.5/0.15 adjustments and 1210 slice-pin diodes: still overflowing at extra iteration 15 of 30 after 9 min, stopped"
+slice-signoff-1,slice,6_final,0.823,0.000,0.065,0,0,450733,"full signoff run: FAIL on structure only (bc_chip unread); allowed with a reason, --only structure passes"
+top-base-cts-1,top,4_cts,,,,,,,"variant base (50%): detailed_placement failed (DPL-0036) in u_regs and u_merge after the tie moves and scan_mode repair"
+top-tall-grt-2,top,5_1_grt,-2.29,,-1.20,2025,,,"0.3 on every layer, 30 rounds in 25 min: overflow beside the ADC and under the centre column; repair reroute too slow, stopped"
+top-tall-grt-3,top,5_1_grt,-0.95,-105.48,-0.43,5344,,,"three rounds, no repair, antennas left to detailed route; taken on to detailed routing"

@@ -19,7 +19,8 @@ export SDC_FILE ?= constraints/siena_acq.sdc
 # macros and corners
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(HISTORY_SRAM).lef $(SRAM_DIR)/lef/$(ACCUM_SRAM).lef \
   views/rx_adc.lef $(SLICE_VIEWS)/siena_slice.lef
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(HISTORY_SRAM).gds $(SRAM_DIR)/gds/$(ACCUM_SRAM).gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(HISTORY_SRAM).gds $(SRAM_DIR)/gds/$(ACCUM_SRAM).gds \
+  $(SLICE_VIEWS)/6_final.gds
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(HISTORY_SRAM)_typ_1p20V_25C.lib \
   $(SRAM_DIR)/lib/$(ACCUM_SRAM)_typ_1p20V_25C.lib views/rx_adc_typ_1p20V_25C.lib \
   $(SLICE_VIEWS)/siena_slice_typ.lib
@@ -59,7 +60,10 @@ export CTS_BUF_DISTANCE = 100
 export CLOCK_BLOCK_LEVELS = siena_slice 4
 
 # routing
+# The strip-long buses need Metal2 and Metal3 capacity that the slice's
+# adjustments hold back, so every layer is derated by 0.3.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export ROUTE_ADJUSTMENTS = Metal2-TopMetal1 0.3
 
 # variants
 # tall: the main channel grown until global routing fits (about 234 um), which
@@ -67,4 +71,11 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 ifeq ($(FLOW_VARIANT),tall)
 export CORE_UTILIZATION_TARGET = 26
 export PLACE_DENSITY = 0.65
+# Thirty rounds of congestion repair took 25 minutes, still overflowed by
+# 2,025 and cost 1.3 ns of setup in detours, and the incremental reroute after
+# timing repair had not ended after 20 minutes. So global routing stops after
+# three rounds and leaves timing repair and antennas to later stages.
+export ROUTE_CONGESTION_ITERATIONS = 3
+export ROUTE_REPAIR = 0
+export ROUTE_ANTENNAS = 0
 endif

@@ -1,0 +1,20 @@
+# Final database, netlist and DEF for streaming
+
+source flow/tcl/open.tcl
+set ::clock_tree_built 1
+open_stage 5_route
+
+global_connect
+check_placement
+set name 6_final
+write_db $::env(RESULTS_DIR)/$name.odb
+write_verilog $::env(RESULTS_DIR)/$name.v
+write_def $::env(RESULTS_DIR)/$name.def
+file copy -force $::env(SDC_FILE) $::env(RESULTS_DIR)/$name.sdc
+
+# figures for the run records
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area

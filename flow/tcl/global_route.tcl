@@ -1,0 +1,67 @@
+# Global route, antenna diodes and repair on routed parasitics
+
+source flow/tcl/open.tcl
+set ::clock_tree_built 1
+open_stage 4_cts
+set_thread_count $::env(NUM_CORES)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# layer adjustments
+# By default Metal2 is left mostly to pin access. ROUTE_ADJUSTMENTS (layer and
+# value pairs) replaces that where a level needs the capacity.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set adjustments [list Metal2 0.65 Metal3 0.5 Metal4-$::env(MAX_ROUTING_LAYER) 0.15]
+if {[info exists ::env(ROUTE_ADJUSTMENTS)]} {
+  set adjustments $::env(ROUTE_ADJUSTMENTS)
+}
+foreach {layers value} $adjustments {
+  set_global_routing_layer_adjustment $layers $value
+}
+if {[file exists $::env(LEVEL_DIR)/route_prepare.tcl]} {
+  source $::env(LEVEL_DIR)/route_prepare.tcl
+}
+
+pin_access
+# The database is saved even with overflow, so that the congestion map can be
+# read. Check the final congestion report before detailed routing.
+set iterations 30
+if {[info exists ::env(ROUTE_CONGESTION_ITERATIONS)]} {
+  set iterations $::env(ROUTE_CONGESTION_ITERATIONS)
+}
+global_route -verbose -congestion_iterations $iterations -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/5_1_grt_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# repair on global-route parasitics
+# ROUTE_REPAIR=0 skips it where the incremental reroute of a congested level
+# would take longer than the repair is worth.
+if {![info exists ::env(ROUTE_REPAIR)] || $::env(ROUTE_REPAIR)} {
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "unbuffer,sizeup,swap,buffer"
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_grt_repair.rpt
+}
+
+# antennas
+# ROUTE_ANTENNAS=0 leaves them to the detailed-route stage, for the same reason.
+if {![info exists ::env(ROUTE_ANTENNAS)] || $::env(ROUTE_ANTENNAS)} {
+  repair_antennas -iterations 5 -ratio_margin 30
+  check_placement -verbose
+}
+
+# filler before detailed routing, without decaps
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+save_stage 5_1_grt
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators

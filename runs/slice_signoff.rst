@@ -1,0 +1,52 @@
+Slice sign-off run
+==================
+
+The routed slice (``slice_route.rst``) was run through
+``signoff run signoff/siena_slice.toml -j 8 --record`` in full, which took 18
+minutes, most of it in DRC. Every check that applies passed except
+``structure``::
+
+   FAIL  structure    5 of 6 items passed, 22 s
+           fail unread_input: 9 unread inputs not listed under [[allow]] what = "unread_input": bc_chip[0], bc_chip[1], bc_chip[2], bc_chip[3], bc_chip[4] and 4 more
+   SIGNOFF FAIL siena_slice (not signed off): 27 passed; failed: structure; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+The slice registers ``bc_chip`` only for its own assertion that a coarse pass
+starts at chip 0, so synthesis leaves the nine port bits unread. The
+configuration now lists them under ``[[allow]]`` with that reason, and
+``--only structure`` then passed (``unread inputs that are listed: 9``). The
+full run has not been repeated since, so its recorded verdict is still FAIL.
+Whether the slice should keep the port at all is a question for the interface.
+
+==================================  ===========================
+figure                              routed slice
+==================================  ===========================
+die                                 874.56 x 933.66 um
+core                                859.20 x 918.54 um
+placed cells                        26,490
+cell area                           450,733 um2
+utilization (final)                 63.4%
+setup WNS (slow, func)              +0.823 ns
+hold WNS (fast, func)               +0.065 ns
+hold WNS (slow, func)               +0.251 ns
+setup WNS (slow, shift)             +5.700 ns
+clock latency, mean (slow)          1.80 ns
+clock skew                          0.47 ns
+port skew                           0.13 ns
+clock slew                          57 ps
+router violations / DRC markers     0 / 0
+LVS                                 pass
+static IR drop                      0.05% (0.59 mV)
+power (workload)                    20.7 mW
+==================================  ===========================
+
+Slack is from sign-off's own extraction, one session per mode and corner, with
+5% derates. Setup came out 0.6 ns better than the global-route estimate. The
+SRAM is timed from its kit Liberty at all three corners.
+
+The slice's abstract for the top was then written from ``6_final`` in one
+OpenROAD session per corner (``make abstract-slice-final``), with parasitics
+extracted by the flow's RCX rules and without ``set_driving_cell``, so the
+fast view carries the fast clock-to-output.
+
+Not run here: flat timing across both levels, and the density rules (off in
+the configuration).
