@@ -72,3 +72,12 @@ check-ir:
 
 check-adc-supply:
 	$(PYTHON) scripts/adc_supply.py --odb $(TOP_RESULTS)/$(CHECK_STAGE).odb
+
+# full rebuild and sign-off of both levels from a clean checkout, outside CI
+.PHONY: signoff
+signoff:
+	$(MAKE) final-slice abstract-slice-final
+	signoff run signoff/siena_slice.toml -j 8
+	$(MAKE) TOP_VARIANT=tall final-top
+	signoff run signoff/siena_acq.toml -D variant=tall -j 8
+	$(MAKE) TOP_VARIANT=tall own-checks

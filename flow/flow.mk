@@ -145,7 +145,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb $(ROUTE_SCRIPTS) flow/top/r
 	$(call stage,$(TOP_ORFS),flow/tcl/detail_route.tcl,5_2_route)
 
 # The ADC is a black box with no layout of its own, so the merge may leave it empty.
-TOP_EMPTY_CELLS = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)|rx_adc
+TOP_EMPTY_CELLS = RM_IHPSG13_[0-9]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)|rx_adc
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/tcl/final.tcl
 	$(call stage,$(TOP_ORFS),flow/tcl/final.tcl,6_final)

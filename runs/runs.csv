@@ -22,3 +22,6 @@ slice-signoff-1,slice,6_final,0.823,0.000,0.065,0,0,450733,"full signoff run: FA
 top-base-cts-1,top,4_cts,,,,,,,"variant base (50%): detailed_placement failed (DPL-0036) in u_regs and u_merge after the tie moves and scan_mode repair"
 top-tall-grt-2,top,5_1_grt,-2.29,,-1.20,2025,,,"0.3 on every layer, 30 rounds in 25 min: overflow beside the ADC and under the centre column; repair reroute too slow, stopped"
 top-tall-grt-3,top,5_1_grt,-0.95,-105.48,-0.43,5344,,,"three rounds, no repair, antennas left to detailed route; taken on to detailed routing"
+slice-signoff-2,slice,6_final,0.823,0.000,0.065,0,0,450733,"full signoff run with bc_chip allowed: SIGNOFF PASS"
+top-tall-drt-1,top,5_2_route,,,,5344,6034,,"full search stopped after five rounds and 32 min, no database"
+top-tall-route-1,top,6_final,-1.656,,-0.185,5344,11637,509454,"three rounds only; signoff FAIL: routing, slack, electrical, antenna, ir 4.65%, macros, equiv; clocks/sdc/constrained cannot run (buffered ADC analog inputs)"

@@ -12,10 +12,11 @@ minutes, most of it in DRC. Every check that applies passed except
 
 The slice registers ``bc_chip`` only for its own assertion that a coarse pass
 starts at chip 0, so synthesis leaves the nine port bits unread. The
-configuration now lists them under ``[[allow]]`` with that reason, and
-``--only structure`` then passed (``unread inputs that are listed: 9``). The
-full run has not been repeated since, so its recorded verdict is still FAIL.
-Whether the slice should keep the port at all is a question for the interface.
+configuration now lists them under ``[[allow]]`` with that reason. Whether the
+slice should keep the port at all is a question for the interface. A second
+full run on the same layout (``-j 4 --record``, 30 minutes) then passed::
+
+   SIGNOFF PASS siena_slice: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
 
 ==================================  ===========================
 figure                              routed slice

@@ -65,3 +65,8 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "with scan_mode high the reset synchronizers pass the pin straight to every flop at the top and in the slices, and the pin is held high while a pattern shifts"
+
+[[allow]]
+what = "constant_output"
+names = ["res_data[58]", "res_data[59]", "res_data[60]", "res_data[61]", "res_data[62]", "res_data[63]"]
+reason = "the result word's bits 63 to 58 are defined as zero by the result port's format"

@@ -10,11 +10,17 @@ if {![grt::have_routes]} {
 }
 set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set route_options [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
+# ROUTE_END_ITERATION cuts the search short, for a routed database by a date
+# rather than a clean one. Such a run also skips the late antenna round.
+set end_iteration 64
+if {[info exists ::env(ROUTE_END_ITERATION)]} {
+  set end_iteration $::env(ROUTE_END_ITERATION)
+}
+set route_options [list -output_drc $drc_report -droute_end_iter $end_iteration -verbose 1]
 detailed_route {*}$route_options
 
 # Diodes need room, so the filler comes out for a late antenna round.
-if {[check_antennas]} {
+if {![info exists ::env(ROUTE_END_ITERATION)] && [check_antennas]} {
   remove_fillers
   repair_antennas
   filler_placement $::env(FILL_CELLS)

@@ -66,8 +66,8 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export ROUTE_ADJUSTMENTS = Metal2-TopMetal1 0.3
 
 # variants
-# tall: the main channel grown until global routing fits (about 234 um), which
-# puts the starting utilization at 26% against the specification's 50%.
+# tall: a main channel of 234 um, where the channel experiments pointed, at a
+# starting utilization of 26% against the specification's 50%.
 ifeq ($(FLOW_VARIANT),tall)
 export CORE_UTILIZATION_TARGET = 26
 export PLACE_DENSITY = 0.65
@@ -78,4 +78,8 @@ export PLACE_DENSITY = 0.65
 export ROUTE_CONGESTION_ITERATIONS = 3
 export ROUTE_REPAIR = 0
 export ROUTE_ANTENNAS = 0
+# Detailed routing stops after three rounds. The full search was still at 6,034
+# violations after five rounds and 32 minutes, so this setting gives a routed
+# database with violations left, not a clean one.
+export ROUTE_END_ITERATION = 2
 endif

@@ -9,29 +9,40 @@ correlator slices `siena_slice` (twelve lag engines and one SRAM each) are harde
 
 ![placed top level](runs/top_placed.png)
 
+The routed slice is in runs/slice_routed.png and the routed top variant in runs/top_routed.png.
+
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review findings with their tests are in
 [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized and placed at full size on the designed floorplan.
-Clock trees, routing, GDS and the full sign-off run are not done yet.
+The slice `siena_slice` is **signed off**: its full `signoff run` gives SIGNOFF PASS on the routed slice
+(runs/slice_signoff.rst). The top `siena_acq` is **not signed off**. It is placed at the specification's 50%
+starting utilization, but that floorplan overflows in global routing, so the top was routed as a variant with a
+taller main channel (`tall`, 26%), and that layout still fails sign-off with the items listed in
+`signoff/pending`. The RTL is not frozen yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 10.016 ns | placed slice setup WNS +0.44 ns, placed top -0.03 ns (slow corner, ideal clock, 5% OCV, 0.3 ns uncertainty) | [runs/slice_place.rst](runs/slice_place.rst), [runs/top_place.rst](runs/top_place.rst) |
-| hold (fast corner) | 0 ns | -0.29 ns slice, -0.56 ns top before the clock tree (not repaired yet) | same |
-| fine pass | 4,877 cycles | 4,877 (`FIGURE fine_pass_cycles`, workload run) | `signoff run --only bench` |
-| slice size | about 17,000 cells | 24,925 placed standard cells at ENGINES = 12 | [runs/slice_place.rst](runs/slice_place.rst) |
-| top size | about 10,000 own cells | 27,188 placed standard cells | [runs/top_place.rst](runs/top_place.rst) |
-| utilization | slices 52%, top 50% (starting) | slice 52.0% start, 54.8% placed; top 50% start | floorplan check |
-| outline | strip of about 5:1 | die 5,223.84 x 1,402.38 um (3.7:1) | [runs/top_place.rst](runs/top_place.rst) |
-| bench | twelve runs, BENCH PASS | 12 of 12 pass | CI |
-| mutants | 26 of 30, 14 of 20 control | 25 of 30 at the top (open, `signoff/pending`); 27 of 30 and 17 of 20 at the slice | CI |
-| IR drop, ADC supply, flat timing | 1.5% per level, 12 mV, met flat | not run yet | |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks) | runs/slice_signoff.rst |
+| slice timing | 10.016 ns, setup slow, hold fast | setup +0.823 ns, hold +0.065 ns (extracted, 5% OCV, 0.3 ns uncertainty) | runs/slice_signoff.rst |
+| slice DRC, LVS, IR | clean, 1.5% | 0 DRC, LVS pass, 0.05% | runs/slice_signoff.rst |
+| top timing, routed `tall` | 10.016 ns | setup -1.656 ns, hold -0.185 ns fast (detailed route cut at three rounds) | runs/top_route.rst |
+| top routing | no violation | 11,637 router violations | runs/top_route.rst |
+| top IR drop | 1.5% | 4.65% on VDD, on a layout with shorts left | runs/top_route.rst |
+| top placed timing, 50% floorplan | within about 5% | setup +0.056 ns, ideal clock | runs/top_place.rst |
+| fine pass | 4,877 cycles | 4,877 (`FIGURE fine_pass_cycles`, workload run) | CI |
+| slice size | about 17,000 cells | 22,080 synthesized (ENGINES = 12), 26,490 after routing | runs/slice_synth.rst |
+| top size | about 10,000 own cells | 16,130 synthesized, 23,875 placed | runs/top_place.rst |
+| utilization | slices 52%, top 50% (starting) | slice 52.0%; top 50.2%, which does not route | runs/top_main_channel.rst |
+| outline | strip of about 5:1 | 5,223.84 x 1,402.38 um at 50% (3.7:1), 5,223.84 x 1,527.12 um routed (3.4:1) | runs/top_place.rst |
+| bench | twelve runs, BENCH PASS | 12 of 12 pass, coverage 99.9% of lines and 97.8% of branches | CI |
+| mutants | 26 of 30, 14 of 20 control | top 25 of 30 (open); slice 27 of 30 and 17 of 20 | CI, runs/slice_signoff.rst |
+| ADC supply, flat timing | 12 mV, met flat | not run on a routed top yet | runs/own_checks.rst |
 
-Figures come from the runs named, on the commit that carries this README.
+Figures come from the runs named, on the commit that carries this README. The timing and IR figures of the
+top's routed variant rest on a layout with shorts and cut-short routing.
 
 ## Tools
 
@@ -50,6 +61,9 @@ scan and constraint checks, and `signoff run --early` on the placed slice and th
 | `make cases` | regenerates the bench stimulus and expectations in `tests/cases/` from the reference model |
 | `make model` | builds and runs the Murphi models of the history replay and the accumulator (outside CI) |
 | `make place` | both levels through detailed placement; `make check-floorplan` holds them to the floorplan targets |
+| `make signoff` | rebuilds both levels to GDS, runs `signoff` at each and the project's own checks (`make own-checks`), outside CI |
 | `make views check-views` | regenerates and checks the ADC views |
 
-Open items are listed in `signoff/pending`, each with its figure.
+Open items are listed in `signoff/pending`, each with its figure. The project's own checks (scan shift, reset to
+known values, flat timing, clock skew, IR split and ADC supply) are in `scripts/`, with their runs in
+runs/own_checks.rst.
