@@ -79,8 +79,10 @@ in the specification (section Verification), the protocol models
      - ``reset_sync`` with ``scan_mode`` selecting ``rst_n`` directly, its
        flops kept off the chains, at the top and at each slice's reset
        input.
-     - the scan shift simulation (0011 flush through all eight chains,
-       reset asserted in mid-shift), not written yet
+     - the scan shift simulation ``scripts/scan_shift.py`` (0011 flush and a
+       random pattern through the four chains of the slice and the eight of
+       the top, reset asserted in mid-shift), run on the placed netlists of
+       both levels (runs/own_checks.rst)
    * - DR7
      - At 6.3 x 1.2 mm the fixed blocks take 5.58 mm2 and leave 1.98 mm2 for
        about 0.26 mm2 of top cells, 13% against a 50% target.
