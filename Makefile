@@ -26,7 +26,7 @@ ci:
 	scripts/reset_x.sh
 	$(MAKE) ci-slice
 	signoff run signoff/siena_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb --out build/ci/slice_early
-	$(MAKE) synth-top
+	$(MAKE) synth-top SLICE_ABSTRACT=placed
 	signoff run signoff/siena_acq.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/ci/top_early
 
 # ADC views
@@ -76,7 +76,7 @@ check-adc-supply:
 # full rebuild and sign-off of both levels from a clean checkout, outside CI
 .PHONY: signoff
 signoff:
-	$(MAKE) final-slice abstract-slice-final
+	$(MAKE) final-slice abstract-slice
 	signoff run signoff/siena_slice.toml -j 8
 	$(MAKE) TOP_VARIANT=tall final-top
 	signoff run signoff/siena_acq.toml -D variant=tall -j 8

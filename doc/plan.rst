@@ -416,8 +416,12 @@ complete on the edge after its chip 507 is written, which is the edge that
 writes the bank lanes of that word, so every write of the block has landed by
 then.
 
-The replay of a completed set uses the read ports and the register row of that
-set only, and the set that accumulates uses its own. Replay reads follow the
+Each set has its own adders, which take the set's own register row, so a set's
+datapath stays beside its own stack of banks. The first layout had one adder
+row shared by both sets, and its row and write wires crossed the centre column
+(run record *Top congestion*). The replay of a completed set uses the read
+ports and the register row of that set only, and the set that accumulates uses
+its own. Replay reads follow the
 broadcast stage count below, so accumulated and stored samples reach the
 slices on the same edge after their read address.
 

@@ -22,6 +22,18 @@ stage = $(1) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(3)
 # A constraint that matches nothing only warns in OpenSTA: fail on it here.
 unmatched = ! grep -E '^\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(1)
 
+# content stamps
+# A stage is redone when the content of one of its inputs changes, not its
+# date: each input is hashed into a stamp that is only rewritten on a change.
+# The stamps are written even under make -n and -t.
+STAMPS = build/stamps
+sha = $(addprefix $(STAMPS)/,$(addsuffix .sha,$(1)))
+
+.PHONY: FORCE
+$(STAMPS)/%.sha: % FORCE
+	+@mkdir -p $(@D)
+	+@new=$$(mktemp $@.XXXXXX) && sha256sum $< > $$new && if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+
 SHARED_SCRIPTS = flow/tcl/open.tcl flow/tcl/geometry.tcl flow/tcl/floorplan_util.tcl flow/tcl/scan.tcl
 PLACE_SCRIPTS = flow/tcl/global_place.tcl flow/tcl/detail_place.tcl
 
@@ -43,16 +55,16 @@ SLICE_RTL = rtl/siena_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/slice/*.
 TOP_RTL = rtl/siena_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv)
 ADC_VIEWS = views/rx_adc.lef $(wildcard views/rx_adc_*.lib)
 
-$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_RTL) constraints/siena_slice.sdc flow/slice/config.mk
+$(SLICE_RESULTS)/1_2_yosys.v: $(call sha,$(SLICE_RTL) constraints/siena_slice.sdc flow/slice/config.mk)
 	$(SLICE_ORFS) do-yosys-canonicalize do-yosys
 	@grep -E "cells$$|Chip area for top" $(SLICE_REPORTS)/synth_stat.txt | tail -2
 
-$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_2_yosys.v constraints/siena_slice.sdc flow/slice/*.tcl flow/slice/config.mk $(SHARED_SCRIPTS)
+$(SLICE_RESULTS)/2_floorplan.odb: $(call sha,$(SLICE_RESULTS)/1_2_yosys.v constraints/siena_slice.sdc $(wildcard flow/slice/*.tcl) flow/slice/config.mk $(SHARED_SCRIPTS))
 	$(call stage,$(SLICE_ORFS),flow/slice/floorplan.tcl,2_1_floorplan)
 	$(call stage,$(SLICE_ORFS),flow/slice/macros.tcl,2_2_floorplan_macro)
 	$(call stage,$(SLICE_ORFS),flow/slice/pdn.tcl,2_4_floorplan_pdn)
 
-$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
+$(SLICE_RESULTS)/3_place.odb: $(call sha,$(SLICE_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS))
 	$(call stage,$(SLICE_ORFS),flow/tcl/global_place.tcl,3_3_place_gp)
 	$(call stage,$(SLICE_ORFS),flow/tcl/detail_place.tcl,3_5_place_dp)
 	$(call stage,$(SLICE_ORFS) REPORT_STAGE=3_place,flow/tcl/place_report.tcl,3_place_report)
@@ -66,14 +78,14 @@ final-slice: $(SLICE_RESULTS)/6_final.gds
 
 ROUTE_SCRIPTS = flow/tcl/global_route.tcl flow/tcl/detail_route.tcl
 
-$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb flow/tcl/clock_tree.tcl
+$(SLICE_RESULTS)/4_cts.odb: $(call sha,$(SLICE_RESULTS)/3_place.odb flow/tcl/clock_tree.tcl)
 	$(call stage,$(SLICE_ORFS),flow/tcl/clock_tree.tcl,4_1_cts)
 
-$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
+$(SLICE_RESULTS)/5_route.odb: $(call sha,$(SLICE_RESULTS)/4_cts.odb $(ROUTE_SCRIPTS))
 	$(call stage,$(SLICE_ORFS),flow/tcl/global_route.tcl,5_1_grt)
 	$(call stage,$(SLICE_ORFS),flow/tcl/detail_route.tcl,5_2_route)
 
-$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb flow/tcl/final.tcl
+$(SLICE_RESULTS)/6_final.gds: $(call sha,$(SLICE_RESULTS)/5_route.odb flow/tcl/final.tcl)
 	$(call stage,$(SLICE_ORFS),flow/tcl/final.tcl,6_final)
 	$(SLICE_ORFS) do-gds
 
@@ -81,16 +93,20 @@ $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb flow/tcl/final.tcl
 # loaded, every view gets the slow corner's clock-to-output.
 abstract-slice: $(SLICE_RESULTS)/siena_slice.lef
 
-$(SLICE_RESULTS)/siena_slice.lef: $(SLICE_RESULTS)/3_place.odb flow/tcl/abstract.tcl
-	for corner in slow fast typ; do \
-	  $(call stage,$(SLICE_ORFS) VIEW_CORNER=$$corner,flow/tcl/abstract.tcl,abstract_$$corner) || exit 1; \
-	done
+# The top is built against the routed slice's views. CI routes no slice and
+# takes them from the placed one (SLICE_ABSTRACT=placed).
+SLICE_ABSTRACT ?= routed
+ifeq ($(SLICE_ABSTRACT),placed)
+SLICE_ABSTRACT_STAGE = 3_place
+SLICE_ABSTRACT_INPUT = $(SLICE_RESULTS)/3_place.odb
+else
+SLICE_ABSTRACT_STAGE = 6_final
+SLICE_ABSTRACT_INPUT = $(SLICE_RESULTS)/6_final.gds
+endif
 
-# The top is built against the routed slice's views, which replace the placed ones.
-.PHONY: abstract-slice-final
-abstract-slice-final: $(SLICE_RESULTS)/6_final.gds flow/tcl/abstract.tcl
+$(SLICE_RESULTS)/siena_slice.lef: $(call sha,$(SLICE_ABSTRACT_INPUT) flow/tcl/abstract.tcl)
 	for corner in slow fast typ; do \
-	  $(call stage,$(SLICE_ORFS) VIEW_CORNER=$$corner ABSTRACT_STAGE=6_final,flow/tcl/abstract.tcl,abstract_$$corner) || exit 1; \
+	  $(call stage,$(SLICE_ORFS) VIEW_CORNER=$$corner ABSTRACT_STAGE=$(SLICE_ABSTRACT_STAGE),flow/tcl/abstract.tcl,abstract_$$corner) || exit 1; \
 	done
 
 check-slice:
@@ -113,16 +129,18 @@ synth-top: $(TOP_RESULTS)/1_2_yosys.v
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 place-top: $(TOP_RESULTS)/3_place.odb
 
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_RTL) $(ADC_VIEWS) $(SLICE_RESULTS)/siena_slice.lef constraints/siena_acq.sdc flow/top/config.mk
+$(TOP_RESULTS)/1_2_yosys.v: $(call sha,$(TOP_RTL) $(ADC_VIEWS) $(SLICE_RESULTS)/siena_slice.lef constraints/siena_acq.sdc flow/top/config.mk)
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys
 	@grep -E "cells$$|Chip area for top" $(TOP_REPORTS)/synth_stat.txt | tail -2
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v constraints/siena_acq.sdc flow/top/*.tcl flow/top/config.mk $(SHARED_SCRIPTS)
+TOP_FLOORPLAN_SCRIPTS = $(addprefix flow/top/,floorplan.tcl layout.tcl macros.tcl pdn.tcl chains.tcl)
+
+$(TOP_RESULTS)/2_floorplan.odb: $(call sha,$(TOP_RESULTS)/1_2_yosys.v constraints/siena_acq.sdc $(TOP_FLOORPLAN_SCRIPTS) flow/top/config.mk $(SHARED_SCRIPTS))
 	$(call stage,$(TOP_ORFS),flow/top/floorplan.tcl,2_1_floorplan)
 	$(call stage,$(TOP_ORFS),flow/top/macros.tcl,2_2_floorplan_macro)
 	$(call stage,$(TOP_ORFS),flow/top/pdn.tcl,2_4_floorplan_pdn)
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
+$(TOP_RESULTS)/3_place.odb: $(call sha,$(TOP_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS))
 	$(call stage,$(TOP_ORFS),flow/tcl/global_place.tcl,3_3_place_gp)
 	$(call stage,$(TOP_ORFS),flow/tcl/detail_place.tcl,3_5_place_dp)
 	$(call stage,$(TOP_ORFS) REPORT_STAGE=3_place,flow/tcl/place_report.tcl,3_place_report)
@@ -137,17 +155,17 @@ cts-top: $(TOP_RESULTS)/4_cts.odb
 route-top: $(TOP_RESULTS)/5_route.odb
 final-top: $(TOP_RESULTS)/6_final.gds
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/tcl/clock_tree.tcl flow/top/clock_tree_prepare.tcl
+$(TOP_RESULTS)/4_cts.odb: $(call sha,$(TOP_RESULTS)/3_place.odb flow/tcl/clock_tree.tcl flow/top/clock_tree_prepare.tcl)
 	$(call stage,$(TOP_ORFS),flow/tcl/clock_tree.tcl,4_1_cts)
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb $(ROUTE_SCRIPTS) flow/top/route_prepare.tcl
+$(TOP_RESULTS)/5_route.odb: $(call sha,$(TOP_RESULTS)/4_cts.odb $(ROUTE_SCRIPTS) flow/top/route_prepare.tcl)
 	$(call stage,$(TOP_ORFS),flow/tcl/global_route.tcl,5_1_grt)
 	$(call stage,$(TOP_ORFS),flow/tcl/detail_route.tcl,5_2_route)
 
 # The ADC is a black box with no layout of its own, so the merge may leave it empty.
 TOP_EMPTY_CELLS = RM_IHPSG13_[0-9]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)|rx_adc
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/tcl/final.tcl
+$(TOP_RESULTS)/6_final.gds: $(call sha,$(TOP_RESULTS)/5_route.odb flow/tcl/final.tcl)
 	$(call stage,$(TOP_ORFS),flow/tcl/final.tcl,6_final)
 	$(TOP_ORFS) GDS_ALLOW_EMPTY='$(TOP_EMPTY_CELLS)' do-gds
 

@@ -94,6 +94,26 @@ proc leaf_nets {root} {
   return $leaves
 }
 
+# A level may name the flops that a macro talks to (clock_partner_flops, master
+# and name pattern, set in its clock_tree_prepare.tcl). It is then fed beside a leaf of those flops only, so that the
+# ADC and its capture registers share one local branch.
+proc partner_leaves {leaves pattern} {
+  set partners {}
+  foreach leaf $leaves {
+    foreach iterm [[lindex $leaf 0] getITerms] {
+      if {![$iterm isOutputSignal] && [string match $pattern [[$iterm getInst] getName]]} {
+        lappend partners $leaf
+        break
+      }
+    }
+  }
+  return $partners
+}
+set partner_flops {}
+if {[info exists ::clock_partner_flops]} {
+  set partner_flops $::clock_partner_flops
+}
+
 set block_levels {}
 if {[info exists ::env(CLOCK_BLOCK_LEVELS)]} {
   set block_levels $::env(CLOCK_BLOCK_LEVELS)
@@ -109,7 +129,11 @@ foreach entry $macro_clocks {
   if {[dict exists $block_levels $master_name]} {
     incr levels [dict get $block_levels $master_name]
   }
-  set ranked [lsort -real -index 0 [lmap leaf [leaf_nets $root] {
+  set leaves [leaf_nets $root]
+  if {[dict exists $partner_flops $master_name]} {
+    set leaves [partner_leaves $leaves [dict get $partner_flops $master_name]]
+  }
+  set ranked [lsort -real -index 0 [lmap leaf $leaves {
     lassign $leaf net x y
     list [expr {abs($x - $px) + abs($y - $py)}] $net
   }]]

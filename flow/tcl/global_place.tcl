@@ -18,10 +18,33 @@ save_stage 3_2_place_chains
 
 # port buffers
 # Every switching port gets its own buffer, so the budgets see a known driver and load.
+# A port that meets only macro pins (the ADC's analog inputs) keeps its plain wire.
+foreach bterm [[design_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set macro_only 1
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      set macro_only 0
+    }
+  }
+  if {$macro_only} {
+    set_dont_touch [get_nets [$net getName]]
+  }
+}
 buffer_ports
 
 # second pass
 global_placement -timing_driven -routability_driven \
   -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# Cells that the floorplan held in place are released for repair and legalization.
+foreach inst [[design_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 global_connect
 save_stage 3_3_place_gp

@@ -48,3 +48,7 @@ foreach inst [[design_block] getInsts] {
 puts "ties: $moved SRAM tie cells moved to their pins"
 set_placement_padding -global -left 1 -right 1
 detailed_placement
+
+# ADC clock branch
+# The ADC's clock pin joins the tree beside a leaf of its capture registers.
+set ::clock_partner_flops {rx_adc u_capture.adc_word*}

@@ -71,15 +71,4 @@ export ROUTE_ADJUSTMENTS = Metal2-TopMetal1 0.3
 ifeq ($(FLOW_VARIANT),tall)
 export CORE_UTILIZATION_TARGET = 26
 export PLACE_DENSITY = 0.65
-# Thirty rounds of congestion repair took 25 minutes, still overflowed by
-# 2,025 and cost 1.3 ns of setup in detours, and the incremental reroute after
-# timing repair had not ended after 20 minutes. So global routing stops after
-# three rounds and leaves timing repair and antennas to later stages.
-export ROUTE_CONGESTION_ITERATIONS = 3
-export ROUTE_REPAIR = 0
-export ROUTE_ANTENNAS = 0
-# Detailed routing stops after three rounds. The full search was still at 6,034
-# violations after five rounds and 32 minutes, so this setting gives a routed
-# database with violations left, not a clean one.
-export ROUTE_END_ITERATION = 2
 endif

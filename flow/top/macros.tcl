@@ -39,4 +39,65 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
   }
 }
 
+# broadcast wing registers
+# Each copy of the broadcast word is held along the top of the main channel,
+# every flop halfway between the two slice pins that it drives, and fixed
+# there for global placement. Left free, the placer spread both copies across
+# the centre, so that every bit crossed it twice. Fence regions made the
+# placer diverge (GPL-0305).
+set channel_top [dict get $layout north_y]
+set band_rows {}
+foreach row [[design_block] getRows] {
+  set y [microns [lindex [$row getOrigin] 1]]
+  if {$y >= $channel_top - 8 * $::row_height - 1e-3 && $y < $channel_top - 1e-3} {
+    lappend band_rows $row
+  }
+}
+set held 0
+set row_end [dict create]
+foreach row $band_rows {
+  dict set row_end $row [[$row getBBox] xMin]
+}
+foreach side {west east} {
+  set flops {}
+  foreach inst [[design_block] getInsts] {
+    if {![string match "u_replay/${side}_word*" [$inst getName]]} {
+      continue
+    }
+    set pins {}
+    foreach load [[[$inst findITerm Q] getNet] getITerms] {
+      if {[[[$load getInst] getMaster] getName] eq "siena_slice"} {
+        lappend pins [lindex [$load getAvgXY] 1]
+      }
+    }
+    if {[llength $pins] > 0} {
+      lappend flops [list $inst [expr { [tcl::mathop::+ {*}$pins] / [llength $pins] }]]
+    }
+  }
+
+  # Flops go to the band's rows in turn, each as near its target as the row allows.
+  set index 0
+  foreach entry [lsort -integer -index 1 $flops] {
+    lassign $entry inst target
+    set width [[$inst getMaster] getWidth]
+    set placed 0
+    for {set try 0} {$try < [llength $band_rows] && !$placed} {incr try} {
+      set row [lindex $band_rows [expr { ($index + $try) % [llength $band_rows] }]]
+      set box [$row getBBox]
+      set x [expr { max($target - $width / 2, [dict get $row_end $row]) }]
+      set x [expr { [$box xMin] + [dbu [snap_up [microns [expr { $x - [$box xMin] }]] $::site_width]] }]
+      if {$x + $width <= [$box xMax]} {
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x [$box yMin]
+        $inst setPlacementStatus FIRM
+        dict set row_end $row [expr { $x + $width }]
+        set placed 1
+        incr held
+      }
+    }
+    incr index
+  }
+}
+puts "wing registers: $held flops held in [llength $band_rows] rows under the slices"
+
 save_stage 2_2_floorplan_macro

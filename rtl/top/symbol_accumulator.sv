@@ -164,31 +164,6 @@ module symbol_accumulator
     end
   end
 
-  // add stage, shared by both sets
-  logic [4:0][31:0] bank_sum;
-  logic [2:0][31:0] tail_sum;
-  logic [1:0][2:0][31:0] tail_value;
-
-  for (genvar b = 0; b < BANKS; b++) begin : gen_bank_sum
-    logic [31:0] base;
-    logic [11:0] sample;
-
-    assign base = stage_first[2][b] ? 32'd0 : (stage_set[2][b] ? replay_row[1][b] : replay_row[0][b]);
-    assign sample = stage_sample[2][b];
-    assign bank_sum[b][15:0] = base[15:0] + {{10{sample[5]}}, sample[5:0]};
-    assign bank_sum[b][31:16] = base[31:16] + {{10{sample[11]}}, sample[11:6]};
-  end
-
-  for (genvar f = 0; f < TAILS; f++) begin : gen_tail_sum
-    logic [31:0] base;
-    logic [11:0] sample;
-
-    assign base = stage_tail_first[2][f] ? 32'd0 : (stage_tail_set[2][f] ? tail_value[1][f] : tail_value[0][f]);
-    assign sample = stage_tail_sample[2][f];
-    assign tail_sum[f][15:0] = base[15:0] + {{10{sample[5]}}, sample[5:0]};
-    assign tail_sum[f][31:16] = base[31:16] + {{10{sample[11]}}, sample[11:6]};
-  end
-
   // accumulator sets
   for (genvar s = 0; s < 2; s++) begin : gen_set
     logic             replay_bank_read;
@@ -207,7 +182,6 @@ module symbol_accumulator
     logic [2:0][31:0] tails;
 
     assign replay_row[s] = row;
-    assign tail_value[s] = tails;
 
     // replay word 101 carries chips 505 to 507 and two zero lanes
     logic [4:0][31:0] tail_row;
@@ -277,6 +251,32 @@ module symbol_accumulator
         // A bank that was not read still holds its last read data, so it can be taken again.
         row <= tail_read_done ? tail_row : read_data;
       end
+    end
+
+    // add stage
+    // Each set has its own adders, next to its own banks. An adder shared by
+    // both sets pulled every row and write bit across the centre column.
+    logic [4:0][31:0] bank_sum;
+    logic [2:0][31:0] tail_sum;
+
+    for (genvar b = 0; b < BANKS; b++) begin : gen_bank_sum
+      logic [31:0] base;
+      logic [11:0] sample;
+
+      assign base = stage_first[2][b] ? 32'd0 : row[b];
+      assign sample = stage_sample[2][b];
+      assign bank_sum[b][15:0] = base[15:0] + {{10{sample[5]}}, sample[5:0]};
+      assign bank_sum[b][31:16] = base[31:16] + {{10{sample[11]}}, sample[11:6]};
+    end
+
+    for (genvar f = 0; f < TAILS; f++) begin : gen_tail_sum
+      logic [31:0] base;
+      logic [11:0] sample;
+
+      assign base = stage_tail_first[2][f] ? 32'd0 : tails[f];
+      assign sample = stage_tail_sample[2][f];
+      assign tail_sum[f][15:0] = base[15:0] + {{10{sample[5]}}, sample[5:0]};
+      assign tail_sum[f][31:16] = base[31:16] + {{10{sample[11]}}, sample[11:6]};
     end
 
     // write stage and tail flops, clocked only while this set accumulates
