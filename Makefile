@@ -77,7 +77,7 @@ check-adc-supply:
 .PHONY: signoff
 signoff:
 	$(MAKE) final-slice abstract-slice
-	signoff run signoff/siena_slice.toml -j 8
+	signoff run signoff/siena_slice.toml -j 8 --record
 	$(MAKE) TOP_VARIANT=tall final-top
-	signoff run signoff/siena_acq.toml -D variant=tall -j 8
+	signoff run signoff/siena_acq.toml -D variant=tall -j 8 --out build/signoff/siena_acq --record
 	$(MAKE) TOP_VARIANT=tall own-checks

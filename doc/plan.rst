@@ -964,7 +964,9 @@ that the model writes into tests/cases/. Its twelve runs are:
      - global peak at 20 with the first path at 500
    * - ``later_path``
      - two paths 1 or 2 chips apart, the later one 6 dB stronger, at
-       ``THRESHOLD_RATIO`` = 32
+       ``THRESHOLD_RATIO`` = 32, and a frame with ``SEARCH_WINDOW`` = 0 and
+       drift 1536 in which the fine pass reports the earlier path from its
+       first lag at the last drift hypothesis
    * - ``full_scale``
      - clipped full-scale preamble at 15 blocks
    * - ``phases``

@@ -202,6 +202,13 @@ def stronger_later():
     return check
 
 
+def fine_drift(expected):
+    def check(acquisition, words):
+        require(acquisition.drift == expected, f"result drift {acquisition.drift}, {expected} expected")
+        return f"drift {expected} from hypothesis {acquisition.final.hypothesis}"
+    return check
+
+
 def power_rule():
     def check(acquisition, words):
         final = acquisition.final
@@ -416,6 +423,12 @@ def scenarios(geometry):
             f"paths at 300 and {later}, the later one 6 dB stronger",
             Channel([Tap(300, 4.0, 0.9), Tap(later, 8.0, 2.2)], seed=seed),
             register_writes(code, threshold_ratio=32), [first_slice(2), first_path(300), stronger_later()]))
+    run.frames.append(Frame(
+        "paths at 99 and 100, the later one 6 dB stronger, drift 1536, SEARCH_WINDOW 0, DRIFT_SPACING 512: "
+        "the candidate is the peak and the fine pass reports the earlier path from its first lag",
+        Channel([Tap(99, 4.0, 0.6), Tap(100, 8.0, 2.4)], drift=1536, seed=503),
+        register_writes(code, threshold_ratio=32, search_window=0, drift_spacing=512),
+        [candidates({0: 100}), first_slice(0), first_path(99), fine_drift(1536)]))
     runs.append(run)
 
     run = Run("full_scale", "clipped full-scale preamble at the largest block count")

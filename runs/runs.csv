@@ -25,3 +25,8 @@ top-tall-grt-3,top,5_1_grt,-0.95,-105.48,-0.43,5344,,,"three rounds, no repair, 
 slice-signoff-2,slice,6_final,0.823,0.000,0.065,0,0,450733,"full signoff run with bc_chip allowed: SIGNOFF PASS"
 top-tall-drt-1,top,5_2_route,,,,5344,6034,,"full search stopped after five rounds and 32 min, no database"
 top-tall-route-1,top,6_final,-1.656,,-0.185,5344,11637,509454,"three rounds only; signoff FAIL: routing, slack, electrical, antenna, ir 4.65%, macros, equiv; clocks/sdc/constrained cannot run (buffered ADC analog inputs)"
+top-synth-2,top,1_synth,,,,,,,"per-set accumulator adders: 18747 cells (17350 before)"
+top-tall-place-2,top,3_3_place_gp,,,,,,,"wing flops in EXCLUSIVE fence regions: global placement diverged (GPL-0305), fences dropped"
+top-tall-place-3,top,3_place,-0.496,-0.613,-0.486,,,471280,"wing flops held under their slices; ports meeting only macro pins left unbuffered, which also left scan ports unbuffered"
+top-base-place-3,top,3_place,0.063,0.000,-0.579,171319,,443907,"variant base (50%) with the same changes: overflow after 5 rounds (0.65/0.5/0.15), Metal3 at 98.6%"
+top-tall-place-4,top,3_place,0.107,0.000,-0.524,,,429051,"only analog ports unbuffered; 24425 cells"

@@ -18,19 +18,19 @@ save_stage 3_2_place_chains
 
 # port buffers
 # Every switching port gets its own buffer, so the budgets see a known driver and load.
-# A port that meets only macro pins (the ADC's analog inputs) keeps its plain wire.
+# A port that meets only analog macro pins (the ADC's inputs) keeps its plain wire.
 foreach bterm [[design_block] getBTerms] {
   set net [$bterm getNet]
   if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] == 0} {
     continue
   }
-  set macro_only 1
+  set analog 1
   foreach iterm [$net getITerms] {
-    if {![[[$iterm getInst] getMaster] isBlock]} {
-      set macro_only 0
+    if {[[$iterm getMTerm] getSigType] ne "ANALOG"} {
+      set analog 0
     }
   }
-  if {$macro_only} {
+  if {$analog} {
     set_dont_touch [get_nets [$net getName]]
   }
 }

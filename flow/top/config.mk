@@ -61,9 +61,11 @@ export CLOCK_BLOCK_LEVELS = siena_slice 4
 
 # routing
 # The strip-long buses need Metal2 and Metal3 capacity that the slice's
-# adjustments hold back, so every layer is derated by 0.3.
+# adjustments hold back, so those two are derated by 0.3. The overflow left
+# was horizontal, on Metal3 and Metal5, and the layers above Metal3 carry no
+# cell pins, so they keep 0.15 as in the slice.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-export ROUTE_ADJUSTMENTS = Metal2-TopMetal1 0.3
+export ROUTE_ADJUSTMENTS = Metal2-Metal3 0.3 Metal4-TopMetal1 0.15
 
 # variants
 # tall: a main channel of 234 um, where the channel experiments pointed, at a

@@ -1,0 +1,68 @@
+Top congestion
+==============
+
+The first routed top (variant ``tall``, ``top_route.rst``) kept an overflow of
+2,025 after thirty rounds of global routing. This record reads that run's
+databases for the cause and lists the changes that went into the next run.
+
+Where the overflow sat
+----------------------
+
+The congestion report of that run holds 1,939 overflowing gcells. 851 units of
+overflow lie inside the ADC, where every layer is obstructed and the capacity
+is zero. They belong to about fifteen nets that the router pushed through the
+ADC once the main channel above it was full, for example::
+
+   violation type: Horizontal congestion
+       srcs: net:net17214
+       comment: capacity:0 usage:1 overflow:1
+       bbox = (2448.0000, 144.0000) - (2455.2000, 151.2000) on Layer -
+
+``net17214`` joins ``bc_boundary[0]`` of slices 0 and 1, at x = 44 and 939 um,
+to its driver, a placement buffer at x = 2,928 um, east of the centre line
+(x = 2,612 um). Several broadcast and configuration nets had the same shape,
+so the overflow beside the ADC follows from the demand in the channel.
+
+Why the channel was full
+------------------------
+
+Counting the signal nets whose pins span a vertical cut line
+(``scripts/net_crossings.tcl``, an earlier copy of it run on that run's
+``4_cts.odb``) gave 1,602 nets across the centre line. The largest groups were
+nets inside the accumulator (513) and between the accumulator and the top
+(245). Three causes were found in the netlist and the placement.
+
+1. The accumulator's add stage was shared by both sets. Each bank's adder took
+   the register row of set 0 or set 1 and wrote both sets' write registers, so
+   every row bit and every write bit ran between the two stacks. The set-0
+   registers sat at a mean x of 2,779 um, east of the centre, although their
+   banks stand between 1,819 and 2,522 um.
+2. The two copies of the broadcast word (``west_word`` and ``east_word``, 138
+   flops each) were placed by the wire-length pull of their fan-in. The west
+   copy sat between x = 1,121 and 3,962 um (mean 2,736 um), so most west bits
+   crossed the centre to the east and back again.
+3. ``buffer_ports`` gave each of the ADC's four analog inputs a buffer, which
+   the placer put north of the ADC (``input3853`` at 2,590, 293 um), so these
+   nets ran from the south edge round the obstructed ADC. The same buffers
+   stopped ``clocks``, ``sdc`` and ``constrained`` at sign-off.
+
+Changes
+-------
+
+* RTL: each accumulator set has its own adders on its own register row
+  (``symbol_accumulator``). The behaviour at the ports is unchanged, since a
+  set writes only when its own row was read, and the bench passes all fifteen
+  items. Synthesis grew from 17,350 to 18,747 cells.
+* Floorplan: each wing flop is put on a row in a band along the top of the
+  main channel, halfway between the two slice pins that it drives, and held
+  there (FIRM) through global placement. Fence regions were tried first and
+  made the placer diverge::
+
+     [WARNING GPL-0302] Target density 0.6500 is too low for the available free area.
+     [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, ...
+
+* Placement: ports that meet only macro pins keep a plain wire
+  (``set_dont_touch`` ahead of ``buffer_ports``).
+* Clock tree: the ADC's clock pin is fed beside a leaf that clocks the
+  ``adc_word`` capture flops, so the ADC and its capture registers share one
+  local branch.
