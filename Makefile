@@ -65,7 +65,9 @@ check-flat-placed:
 	  sta -exit -no_splash scripts/flat_timing.tcl
 
 check-clock:
-	CLOCK_STAGE=$(CHECK_STAGE) openroad -exit -no_init -no_splash scripts/clock_report.tcl
+	CLOCK_STAGE=$(CHECK_STAGE) CLOCK_TOP_DB=$(TOP_RESULTS)/$(CHECK_STAGE).odb \
+	  CLOCK_SLICE_SPEF=build/signoff/siena_slice/parasitics/CORNER.spef CLOCK_TOP_SPEF=build/signoff/siena_acq/parasitics/CORNER.spef \
+	  openroad -exit -no_init -no_splash scripts/clock_report.tcl
 
 check-ir:
 	$(PYTHON) scripts/ir_split.py

@@ -150,7 +150,7 @@ if {$level eq "slice"} {
   set accum [instances_of RM_IHPSG13_2P_256x32_c2_bm_bist]
   foreach bank $accum faces {south north south north south south north south north south} {
     expect {[signal_pins_side $bank] eq $faces} "accumulator bank [$bank getName] has its pins to the [signal_pins_side $bank], not $faces"
-    set inside [cells_within [grow_box [instance_box $bank] $accum_halo $accum_halo $accum_halo $accum_halo]]
+    set inside [cells_within [accum_keepout [instance_box $bank] [$bank getOrient]]]
     expect {[llength $inside] == 0} "[llength $inside] rows or cells within the halo of [$bank getName]"
   }
 

@@ -30,3 +30,7 @@ top-tall-place-2,top,3_3_place_gp,,,,,,,"wing flops in EXCLUSIVE fence regions: 
 top-tall-place-3,top,3_place,-0.496,-0.613,-0.486,,,471280,"wing flops held under their slices; ports meeting only macro pins left unbuffered, which also left scan ports unbuffered"
 top-base-place-3,top,3_place,0.063,0.000,-0.579,171319,,443907,"variant base (50%) with the same changes: overflow after 5 rounds (0.65/0.5/0.15), Metal3 at 98.6%"
 top-tall-place-4,top,3_place,0.107,0.000,-0.524,,,429051,"only analog ports unbuffered; 24425 cells"
+top-tall-grt-4,top,5_1_grt,,,,85089,,,"placement top-tall-place-3, 30 rounds at 0.3 on every layer: the spread placement doubled the wire demand (1.37 M against 0.80 M)"
+top-tall-place-4-cong,top,3_place,,,,7959,,,"placement top-tall-place-4, 5 rounds at 0.65/0.5/0.15 (same estimate as top-channel-28: 5863)"
+top-tall-grt-5,top,5_1_grt,,,,5308,,,"placement top-tall-place-4, 30 rounds at 0.3 to Metal3 and 0.15 above: 4248 of it at zero capacity over slice 1, from a full channel under its east end"
+top-tall-place-5,top,3_place,0.183,0.000,-0.664,4140,,408382,"rows in the accumulator pin channels (main channel 196.56 um, die 5223.84 x 1489.32 um, 26%): 22944 cells, overflow after 5 rounds at 0.65/0.5/0.15"

@@ -8,6 +8,9 @@ set site_width 0.48
 set accum_halo 40.0
 set accum_back_gap 3.78
 set accum_centre_channel 100.0
+# Rows fill each pin channel up to two rows from the banks' pin edges, so the
+# logic of a bank sits in front of its pins.
+set accum_pin_keepout 7.56
 
 # history row and slices
 set history_halo_side 5.0
@@ -32,6 +35,16 @@ proc snap_up {value step} {
 
 proc snap_down {value step} {
   return [expr { floor($value / $step + 1e-9) * $step }]
+}
+
+# Keep-out of an accumulator bank: the full halo on its sides and back, and
+# only a narrow strip on its pin edge (south for R0, north for MX).
+proc accum_keepout {box orient} {
+  lassign $box x0 y0 x1 y1
+  set halo $::accum_halo
+  set south [expr { $orient eq "R0" ? $::accum_pin_keepout : $halo }]
+  set north [expr { $orient eq "MX" ? $::accum_pin_keepout : $halo }]
+  return [list [expr { $x0 - $halo }] [expr { $y0 - $south }] [expr { $x1 + $halo }] [expr { $y1 + $north }]]
 }
 
 # Height of one accumulator stack with its outer halos. The slices take the

@@ -84,8 +84,7 @@ proc top_layout {core_x0 core_y0 core_width channel} {
       set x [lindex $stack_x $set]
       set y [expr { $north_y + $halo + [lindex $offsets $bank] }]
       lappend placements [list [$inst getName] $x $y $orient]
-      lappend keepouts [list [expr { $x - $halo }] [expr { $y - $halo }] \
-        [expr { $x + $accum_width + $halo }] [expr { $y + $accum_height + $halo }]]
+      lappend keepouts [accum_keepout [list $x $y [expr { $x + $accum_width }] [expr { $y + $accum_height }]] $orient]
     }
   }
 
