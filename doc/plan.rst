@@ -633,7 +633,9 @@ From south to north there are three rows.
   40 um halos and a vertical channel of about 100 um between the stacks for
   the north-edge pins, the clock root, the register port and the merge. This
   makes it 2 x 702.83 + 4 x 40 + 100 = 1,666 um wide, and each stack is at
-  least 5 x 136.97 = 685 um tall before its channels.
+  least 5 x 136.97 = 685 um tall before its channels. The pin channels carry
+  rows up to 7.56 um from each pin edge, so every bank's row and write
+  registers and its adders are placed in front of its own pins.
 
 Utilization is the standard-cell area over the area left for standard cells,
 which is the core less the macros and their halos, the slices and the ADC
@@ -651,8 +653,7 @@ fixed at RTL freeze from the first synthesis, in this order:
    its cell area, and the aspect ratio is checked against 5:1.
 
 A first Yosys count of the slice gives the cell counts below. E = 12 comes
-nearest the estimate, 171 cells above it, so ``ENGINES`` is 12. The flow's
-synthesis run has not been recorded in runs/ yet.
+nearest the estimate, 171 cells above it, so ``ENGINES`` is 12.
 
 .. list-table::
    :header-rows: 1
@@ -668,22 +669,34 @@ synthesis run has not been recorded in runs/ yet.
    * - 20
      - 21,599
 
-The synthesis and floorplan runs in runs/ record the remaining figures, and
-they go here.
+The synthesis and floorplan runs give the figures below.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - value
+   * - slice cell count
+     - 23,709 in synthesis, 22,080 without ABC's buffers (``slice-synth``)
    * - top cell count (own cells)
-     - *to be filled from the first synthesis run*
+     - 18,747 in synthesis, 17,390 without ABC's buffers (``top-synth-2``)
    * - slice outline
-     - *to be filled from the floorplan run*
-   * - block outline
-     - *to be filled from the floorplan run*
-   * - utilization, slice and top
-     - *to be filled from the floorplan run*
+     - die 874.56 x 933.66 um, core 859.20 x 918.54 um
+   * - block outline at 50%
+     - die 5,223.84 x 1,364.58 um, core 5,208.48 x 1,349.46 um, main channel
+       71.82 um (aspect 3.8:1)
+   * - block outline as routed (variant ``tall``, 26%)
+     - die 5,223.84 x 1,489.32 um, core 5,208.48 x 1,474.20 um, main channel
+       196.56 um (aspect 3.5:1)
+   * - utilization, slice
+     - 52.0% starting, 54.9% placed
+   * - utilization, top (variant ``tall``)
+     - 26.0% starting, 29.6% placed
+
+The run names are those of ``runs/runs.csv``. The top at 50% does not route,
+so the block is built as the variant ``tall`` (run record *Top congestion*).
+The strip is 3.5:1, not 5:1, because the accumulator stacks fix the north
+row's height and the history row fixes the length.
 
 Routing layers are Metal1 to Metal5 for signals inside a slice, with its grid
 on Metal5 and TopMetal1. The top routes signals up to TopMetal1 with its grid

@@ -66,3 +66,50 @@ Changes
 * Clock tree: the ADC's clock pin is fed beside a leaf that clocks the
   ``adc_word`` capture flops, so the ADC and its capture registers share one
   local branch.
+
+First results
+-------------
+
+The changes above made one placement worse and did not clear the channel.
+Global placement is sensitive to small changes, and a first placement with
+the wing registers held (``top-tall-place-3`` in ``runs.csv``) spread the
+logic along the whole strip. Its wire demand in global routing nearly doubled
+and thirty rounds left 85,089 of overflow. That placement had also left the
+scan ports unbuffered, because the rule for the ADC's inputs took every port
+that met only macro pins. The rule now takes only ports on analog macro pins.
+
+The next placement (``top-tall-place-4``) was compact again, but thirty rounds
+still left 5,308 of overflow, 4,248 of it in gcells of zero capacity over
+slice 1. Those are about thirty nets of the main channel that the router
+could only place straight across the slice, because the channel under the
+slice's east end was full. Counting crossings there showed that the largest
+group was still the accumulator's own nets (280 at x = 1,600 um): its logic
+had no room beside its banks, so it spread into the channel.
+
+Rows in the accumulator pin channels
+------------------------------------
+
+The accumulator banks kept a 40 um halo on every side, so the two shared pin
+channels of each stack (80 um between the pin edges) had no rows. The rows
+now reach to two rows (7.56 um) from each pin edge, and the halo stays on the
+banks' sides and backs. Each bank's row and write registers and adders are
+placed in front of its own pins. The free area grows by 237,000 um2, so at the
+same 26% the main channel shrinks from 241.92 to 196.56 um.
+
+=================================  ===============  ===============
+figure (placed, 26%)               no pin rows      pin rows
+=================================  ===============  ===============
+main channel                       241.92 um        196.56 um
+standard cells                     24,425           22,944
+setup WNS (slow, ideal clock)      +0.107 ns        +0.183 ns
+overflow, five rounds              7,959            4,140
+wire demand, five rounds           780,344          660,741
+nets across x = 1,600 um           967              718
+nets across the centre line        1,762            1,526
+=================================  ===============  ===============
+
+The five-round estimate uses the same layer adjustments as every placement
+record (0.65, 0.5 and 0.15). The rest of the overflow lies in the channel
+under slice 1's east end and beside the west accumulator stack.
+
+.. image:: top_placed.png
