@@ -34,3 +34,7 @@ top-tall-grt-4,top,5_1_grt,,,,85089,,,"placement top-tall-place-3, 30 rounds at 
 top-tall-place-4-cong,top,3_place,,,,7959,,,"placement top-tall-place-4, 5 rounds at 0.65/0.5/0.15 (same estimate as top-channel-28: 5863)"
 top-tall-grt-5,top,5_1_grt,,,,5308,,,"placement top-tall-place-4, 30 rounds at 0.3 to Metal3 and 0.15 above: 4248 of it at zero capacity over slice 1, from a full channel under its east end"
 top-tall-place-5,top,3_place,0.183,0.000,-0.664,4140,,408382,"rows in the accumulator pin channels (main channel 196.56 um, die 5223.84 x 1489.32 um, 26%): 22944 cells, overflow after 5 rounds at 0.65/0.5/0.15"
+top-base-place-4,top,3_place,-0.008,-0.008,-0.681,134419,,413845,"variant base (50%) with the pin-channel rows: main channel 71.82 um, die 5223.84 x 1364.58 um; overflow after 5 rounds (0.65/0.5/0.15)"
+top-tall-grt-6,top,5_1_grt,-2.96,,-0.85,3511,,,"pin-channel rows, 30 rounds at 0.3 to Metal3 and 0.15 above: 3013 of it from 35 nets sent across slice 1; repair then failed to legalize 11 buffers on those detours (DPL-0036)"
+top-tall-grt-7,top,5_1_grt,,,,683,,,"experiment: Metal3 at 0.15 and 12 rounds; 78 of it over macros"
+top-tall-grt-8,top,5_1_grt,,,,318,,,"Metal3 at 0.15 and 30 rounds: 123 over macros from 7 nets; taken as the flow setting"

@@ -60,12 +60,12 @@ export CTS_BUF_DISTANCE = 100
 export CLOCK_BLOCK_LEVELS = siena_slice 4
 
 # routing
-# The strip-long buses need Metal2 and Metal3 capacity that the slice's
-# adjustments hold back, so those two are derated by 0.3. The overflow left
-# was horizontal, on Metal3 and Metal5, and the layers above Metal3 carry no
-# cell pins, so they keep 0.15 as in the slice.
+# The top's rows are sparse, so Metal2 keeps only 0.3 for pin access and the
+# layers above 0.15, against 0.65, 0.5 and 0.15 in the slice. With 0.3 on
+# Metal3 as well, the main channel under slice 1 filled up and the router sent
+# 35 of its nets straight across the slice, where nothing can be routed.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-export ROUTE_ADJUSTMENTS = Metal2-Metal3 0.3 Metal4-TopMetal1 0.15
+export ROUTE_ADJUSTMENTS = Metal2 0.3 Metal3-TopMetal1 0.15
 
 # variants
 # tall: a main channel of 234 um, where the channel experiments pointed, at a
