@@ -92,9 +92,10 @@ in the specification (section Verification), the protocol models
        outline fixed at RTL freeze from measured areas. The target stays 50%.
      - floorplan and placement runs (runs/top_place.rst, runs/slice_place.rst):
        the top starts at 50.2% and the slice at 52.0%, both measured by the
-       floorplan check. The top then overflows in global routing (135,571 at
-       a 110 um main channel, runs/top_main_channel.rst), so this finding is
-       still open at routing and is listed in signoff/pending
+       floorplan check. The top then overflows in global routing at 50% in
+       three floorplans (135,571, 171,319 and 134,419, runs/top_main_channel.rst
+       and runs/top_congestion.rst), so this finding is still open at routing
+       and is listed in signoff/pending. The block is built at 26%
    * - DR8
      - At 16 engines and 12-bit lanes a count of the units gives about 1,000
        cells an engine and 21,000 for the slice, 64% utilization in the

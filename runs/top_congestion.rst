@@ -113,3 +113,29 @@ record (0.65, 0.5 and 0.15). The rest of the overflow lies in the channel
 under slice 1's east end and beside the west accumulator stack.
 
 .. image:: top_placed.png
+
+Global routing with the pin-channel rows
+----------------------------------------
+
+Thirty rounds at the earlier adjustments (0.3 up to Metal3, 0.15 above) left
+3,511 of overflow, and 3,013 of it came from 35 nets that the router had sent
+straight across slice 1, for example a two-pin net of the channel from
+x = 2,558 to 1,488 um at y = 531 um that ended up at y = 1,447 um, inside the
+slice. The rest sat in the channel under slice 1's east end, on Metal3. Repair
+then put buffers on those detours, over the slice, and legalization failed::
+
+   [INFO DPL-0034] Detailed placement failed on the following 11 instances:
+   [ERROR DPL-0036] Detailed placement failed.
+
+The top's rows are sparse (26%), so Metal3 needs no more reserve for pin
+access than the layers above it. Two runs from the same clock tree judged
+the change at global routing:
+
+=================================  ==========  ==========  ==========
+adjustment on Metal3, rounds       0.3, 30     0.15, 12    0.15, 30
+=================================  ==========  ==========  ==========
+overflow                           3,511       683         318
+of it over macros (capacity 0)     3,013       78          123
+=================================  ==========  ==========  ==========
+
+The flow now derates Metal3 by 0.15 and keeps thirty rounds.

@@ -61,8 +61,13 @@ scan and constraint checks, and `signoff run --early` on the placed slice and th
 | `make cases` | regenerates the bench stimulus and expectations in `tests/cases/` from the reference model |
 | `make model` | builds and runs the Murphi models of the history replay and the accumulator (outside CI) |
 | `make place` | both levels through detailed placement; `make check-floorplan` holds them to the floorplan targets |
+| `make final-top TOP_VARIANT=tall` | the top as built for sign-off (26% starting utilization), through GDS |
 | `make signoff` | rebuilds both levels to GDS, runs `signoff` at each and the project's own checks (`make own-checks`), outside CI |
 | `make views check-views` | regenerates and checks the ADC views |
+
+A stage is redone when the content of one of its inputs changes: make keeps a hash of every input under
+`build/stamps`. The top is built against the routed slice's views; CI, which routes no slice, takes the placed
+slice's views (`SLICE_ABSTRACT=placed`).
 
 Open items are listed in `signoff/pending`, each with its figure. The project's own checks (scan shift, reset to
 known values, flat timing, clock skew, IR split and ADC supply) are in `scripts/`, with their runs in
