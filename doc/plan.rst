@@ -671,6 +671,10 @@ nearest the estimate, 171 cells above it, so ``ENGINES`` is 12.
 
 The synthesis and floorplan runs give the figures below.
 
+The RTL is frozen at commit 071b584, the commit of the per-set accumulator
+adders. From then on an RTL change needs a reason from a report, a review
+finding or a failing test, and is recorded with it.
+
 .. list-table::
    :header-rows: 1
 

@@ -139,3 +139,15 @@ of it over macros (capacity 0)     3,013       78          123
 =================================  ==========  ==========  ==========
 
 The flow now derates Metal3 by 0.15 and keeps thirty rounds.
+
+Repair on global-route parasitics
+---------------------------------
+
+Timing on global-route parasitics read -3.45 ns setup and -2.30 ns hold. Setup
+repair took it to -0.448 ns, all of it on paths from ``scan_en``, which the
+flow leaves free. Hold repair then found 812 endpoints, the worst on a scan
+input of the accumulator's tail row, and made no move in 20 minutes, as in
+the run before. On the clock tree's placement estimate the same endpoint had
++0.43 ns in shift mode. The top's variant ``tall`` now skips repair after
+global routing (``ROUTE_REPAIR = 0``), and what routing costs in timing is
+left to an ECO on the routed database.

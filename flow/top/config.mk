@@ -73,4 +73,9 @@ export ROUTE_ADJUSTMENTS = Metal2 0.3 Metal3-TopMetal1 0.15
 ifeq ($(FLOW_VARIANT),tall)
 export CORE_UTILIZATION_TARGET = 26
 export PLACE_DENSITY = 0.65
+# Hold repair on global-route parasitics found 812 endpoints down to -2.3 ns
+# and had made no move after 20 minutes, twice. Timing is repaired on the
+# clock tree's placement estimate only, and what routing costs is left to an
+# ECO on the routed database.
+export ROUTE_REPAIR = 0
 endif

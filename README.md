@@ -9,7 +9,7 @@ correlator slices `siena_slice` (twelve lag engines and one SRAM each) are harde
 
 ![placed top level](runs/top_placed.png)
 
-The routed slice is in runs/slice_routed.png and the routed top variant in runs/top_routed.png.
+The routed slice is in runs/slice_routed.png. runs/top_routed.png shows the previous `tall` layout, routed in three rounds.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review findings with their tests are in
@@ -18,31 +18,32 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 ## Status
 
 The slice `siena_slice` is **signed off**: its full `signoff run` gives SIGNOFF PASS on the routed slice
-(runs/slice_signoff.rst). The top `siena_acq` is **not signed off**. It is placed at the specification's 50%
-starting utilization, but that floorplan overflows in global routing, so the top was routed as a variant with a
-taller main channel (`tall`, 26%), and that layout still fails sign-off with the items listed in
-`signoff/pending`. The RTL is not frozen yet.
+(runs/slice_signoff.rst). The top `siena_acq` is **not signed off**. At the specification's 50% starting
+utilization it does not route: three floorplans at 50% overflowed in global routing by 134,419 to 171,319
+(runs/top_congestion.rst). The top is built as the variant `tall` at 26%, with rows in the accumulator pin
+channels, and its global route leaves 318 of overflow; its detailed route had not finished when this round of
+work ended, so every layout check of the top is open in `signoff/pending`. The RTL is frozen at commit 071b584: from then on an RTL change needs a reason from a report, a review finding or
+a failing test.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks) | runs/slice_signoff.rst |
 | slice timing | 10.016 ns, setup slow, hold fast | setup +0.823 ns, hold +0.065 ns (extracted, 5% OCV, 0.3 ns uncertainty) | runs/slice_signoff.rst |
 | slice DRC, LVS, IR | clean, 1.5% | 0 DRC, LVS pass, 0.05% | runs/slice_signoff.rst |
-| top timing, routed `tall` | 10.016 ns | setup -1.656 ns, hold -0.185 ns fast (detailed route cut at three rounds) | runs/top_route.rst |
-| top routing | no violation | 11,637 router violations | runs/top_route.rst |
-| top IR drop | 1.5% | 4.65% on VDD, on a layout with shorts left | runs/top_route.rst |
-| top placed timing, 50% floorplan | within about 5% | setup +0.056 ns, ideal clock | runs/top_place.rst |
+| top placed timing, `tall` | 10.016 ns | setup +0.183 ns, ideal clock; +0.13 ns and hold +0.10 ns after the tree (placement estimate, `scan_en` free) | runs/top_congestion.rst |
+| top global route, `tall` | no overflow | 318 after thirty rounds | runs/top_congestion.rst |
+| top detailed route, GDS and sign-off | SIGNOFF PASS | not finished in this round; the previous `tall` layout (three routing rounds) had 11,637 router violations and setup -1.656 ns | runs/top_route.rst |
 | fine pass | 4,877 cycles | 4,877 (`FIGURE fine_pass_cycles`, workload run) | CI |
 | slice size | about 17,000 cells | 22,080 synthesized (ENGINES = 12), 26,490 after routing | runs/slice_synth.rst |
-| top size | about 10,000 own cells | 16,130 synthesized, 23,875 placed | runs/top_place.rst |
-| utilization | slices 52%, top 50% (starting) | slice 52.0%; top 50.2%, which does not route | runs/top_main_channel.rst |
-| outline | strip of about 5:1 | 5,223.84 x 1,402.38 um at 50% (3.7:1), 5,223.84 x 1,527.12 um routed (3.4:1) | runs/top_place.rst |
+| top size | about 10,000 own cells | 17,390 synthesized without ABC buffers, 22,944 placed (`tall`) | runs/top_congestion.rst |
+| utilization | slices 52%, top 50% (starting) | slice 52.0%; top 26.0% starting and 29.6% placed (`tall`), since 50% does not route | runs/top_congestion.rst |
+| outline | strip of about 5:1 | 5,223.84 x 1,364.58 um at 50% (3.8:1), 5,223.84 x 1,489.32 um as built (3.5:1) | doc/plan.rst |
 | bench | twelve runs, BENCH PASS | 12 of 12 pass, coverage 99.9% of lines and 97.8% of branches | CI |
-| mutants | 26 of 30, 14 of 20 control | top 25 of 30 (open); slice 27 of 30 and 17 of 20 | CI, runs/slice_signoff.rst |
-| ADC supply, flat timing | 12 mV, met flat | not run on a routed top yet | runs/own_checks.rst |
+| mutants | 26 of 30, 14 of 20 control | top 25 of 30 (open) and 19 of 20; slice 27 of 30 and 17 of 20 | CI, runs/slice_signoff.rst |
+| ADC supply, flat timing, IR split | 12 mV, met flat, 1.5% a level | not run on a routed top of this round | runs/own_checks.rst |
 
-Figures come from the runs named, on the commit that carries this README. The timing and IR figures of the
-top's routed variant rest on a layout with shorts and cut-short routing.
+Figures come from the runs named, on the commit that carries this README. Timing before detailed routing is an
+estimate.
 
 ## Tools
 
