@@ -294,3 +294,26 @@ Not run yet
   layouts, which need a whole sign-off run at both levels.
 - The clock report at the top, which needs the top's ``4_cts.odb``.
 - Scan shift on the routed netlists.
+
+Clock tree stage of the current top
+-----------------------------------
+
+The current ``tall`` layout (rows in the accumulator pin channels) reached
+its clock tree in this round but no detailed route, so two scripts were run on
+``4_cts.odb`` of both levels, with wires estimated from placement
+(``make check-scan CHECK_STAGE=4_cts TOP_VARIANT=tall`` and
+``clock_report.tcl`` with ``CLOCK_STAGE=4_cts``)::
+
+   scan_shift: PASS (slice 4 chains of 813 to 813 flops, 2636 cycles, 0 mismatches; top 8 chains of 2088 to 2089 flops, 6464 cycles, 0 mismatches)
+   level top slow: 3702 registers, insertion 2.900 / 3.201 / 3.510 ns (min / mean / max), skew 0.611
+   macro top slow: ADC clock 3.170 ns, capture registers 3.190 ns (-0.021)
+   macro top slow: u_slice0/clk 2.756 ns at the pin (the view adds its own latency)
+   level slice slow: 3254 registers, insertion 1.672 / 1.949 / 2.157 ns (min / mean / max), skew 0.485
+
+The ADC's clock and its capture registers now share one branch (21 ps
+apart). The slices are not balanced: their pins see 2.76 to 2.82 ns and
+their own trees add 1.95 ns on average, so a slice's registers are clocked
+about 1.5 ns after the top's (mean 3.20 ns). Feeding a slice four levels
+above a register leaf was enough for the first, shallower tree (1.43 to
+2.12 ns), not for this one. The feed level has to follow from the latencies
+instead, which is the next change to the clock stage.

@@ -38,3 +38,5 @@ top-base-place-4,top,3_place,-0.008,-0.008,-0.681,134419,,413845,"variant base (
 top-tall-grt-6,top,5_1_grt,-2.96,,-0.85,3511,,,"pin-channel rows, 30 rounds at 0.3 to Metal3 and 0.15 above: 3013 of it from 35 nets sent across slice 1; repair then failed to legalize 11 buffers on those detours (DPL-0036)"
 top-tall-grt-7,top,5_1_grt,,,,683,,,"experiment: Metal3 at 0.15 and 12 rounds; 78 of it over macros"
 top-tall-grt-8,top,5_1_grt,,,,318,,,"Metal3 at 0.15 and 30 rounds: 123 over macros from 7 nets; taken as the flow setting"
+top-tall-cts-3,top,4_cts,0.13,0.00,0.100,,,,"pin-channel rows: 1469 hold buffers; top registers 2.90 to 3.51 ns (slow), slice clock pins 2.76 to 2.82 ns plus 1.95 ns inside, ADC 21 ps from its capture registers; scan shift passes on both levels' 4_cts"
+top-tall-grt-9,top,5_1_grt,-3.45,,-2.30,318,,,"flow setting (Metal3 at 0.15, 30 rounds); hold repair made no move in 20 min, twice; repair skipped (ROUTE_REPAIR=0)"
