@@ -151,3 +151,26 @@ the run before. On the clock tree's placement estimate the same endpoint had
 +0.43 ns in shift mode. The top's variant ``tall`` now skips repair after
 global routing (``ROUTE_REPAIR = 0``), and what routing costs in timing is
 left to an ECO on the routed database.
+
+Antenna repair after global routing
+-----------------------------------
+
+With repair skipped, the global-route stage went on to its antenna round. It
+found 425 violations, inserted 438 jumpers on 325 nets, found 133 left and
+inserted 232 diodes, then rerouted 815 nets incrementally::
+
+   [INFO GRT-0012] Found 425 antenna violations.
+   [INFO GRT-0302] Inserted 438 jumpers for 325 nets.
+   [INFO GRT-0012] Found 133 antenna violations.
+   [INFO GRT-0015] Inserted 232 diodes.
+   [INFO GRT-0009] rerouting 815 nets.
+
+That reroute had not ended after 35 minutes, when this round of work ended,
+so the current layout has no saved global route, no detailed route and no
+GDS. What remains, in order: let the detailed-route stage take the antennas
+(as ``ROUTE_ANTENNAS = 0`` did for the previous layout), feed each slice's
+clock pin at the level that its own latency calls for, route in detail,
+repair timing by an ECO on the routed database, and run sign-off in full.
+
+Not checked in this round: detailed routing, antennas in the GDS, timing on
+extracted parasitics, IR drop, DRC and LVS of the current top.
