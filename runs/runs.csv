@@ -40,3 +40,4 @@ top-tall-grt-7,top,5_1_grt,,,,683,,,"experiment: Metal3 at 0.15 and 12 rounds; 7
 top-tall-grt-8,top,5_1_grt,,,,318,,,"Metal3 at 0.15 and 30 rounds: 123 over macros from 7 nets; taken as the flow setting"
 top-tall-cts-3,top,4_cts,0.13,0.00,0.100,,,,"pin-channel rows: 1469 hold buffers; top registers 2.90 to 3.51 ns (slow), slice clock pins 2.76 to 2.82 ns plus 1.95 ns inside, ADC 21 ps from its capture registers; scan shift passes on both levels' 4_cts"
 top-tall-grt-9,top,5_1_grt,-3.45,,-2.30,318,,,"flow setting (Metal3 at 0.15, 30 rounds); hold repair made no move in 20 min, twice; repair skipped (ROUTE_REPAIR=0)"
+top-tall-drt-2,top,5_2_route,,,,318,271,,"ROUTE_REPAIR=0 and ROUTE_ANTENNAS=0: router violations 28829, 9464, 8628, 1000, 622, 427, 271 after rounds 0 to 6 (26 min at 8 threads); not finished in this round"

@@ -165,12 +165,26 @@ inserted 232 diodes, then rerouted 815 nets incrementally::
    [INFO GRT-0015] Inserted 232 diodes.
    [INFO GRT-0009] rerouting 815 nets.
 
-That reroute had not ended after 35 minutes, when this round of work ended,
-so the current layout has no saved global route, no detailed route and no
-GDS. What remains, in order: let the detailed-route stage take the antennas
-(as ``ROUTE_ANTENNAS = 0`` did for the previous layout), feed each slice's
-clock pin at the level that its own latency calls for, route in detail,
-repair timing by an ECO on the routed database, and run sign-off in full.
+That reroute had not ended after 35 minutes, so the variant ``tall`` now
+leaves the antennas to the detailed-route stage as well (``ROUTE_ANTENNAS =
+0``).
+
+Detailed routing
+----------------
+
+A run with both settings (global route 318, as above) went into detailed
+routing at 8 threads. The router's count fell steadily::
+
+   round               0       1      2      3     4     5     6
+   violations     28,829   9,464  8,628  1,000   622   427   271
+
+Six optimization rounds took about 26 minutes, against 6,034 violations left
+after five rounds of the previous layout. The run had not ended when this
+round of work ended, so the current top still has no detailed route, GDS or
+sign-off. What remains, in order: finish detailed routing and its antenna
+round, feed each slice's clock pin at the level that its own latency calls
+for, repair timing by an ECO on the routed database, and run sign-off in
+full.
 
 Not checked in this round: detailed routing, antennas in the GDS, timing on
 extracted parasitics, IR drop, DRC and LVS of the current top.

@@ -78,4 +78,7 @@ export PLACE_DENSITY = 0.65
 # clock tree's placement estimate only, and what routing costs is left to an
 # ECO on the routed database.
 export ROUTE_REPAIR = 0
+# The incremental reroute after the antenna diodes had not ended after 35
+# minutes, so the antennas are left to the detailed-route stage.
+export ROUTE_ANTENNAS = 0
 endif

@@ -21,8 +21,8 @@ The slice `siena_slice` is **signed off**: its full `signoff run` gives SIGNOFF 
 (runs/slice_signoff.rst). The top `siena_acq` is **not signed off**. At the specification's 50% starting
 utilization it does not route: three floorplans at 50% overflowed in global routing by 134,419 to 171,319
 (runs/top_congestion.rst). The top is built as the variant `tall` at 26%, with rows in the accumulator pin
-channels, and its global route leaves 318 of overflow; its detailed route had not finished when this round of
-work ended, so every layout check of the top is open in `signoff/pending`. The RTL is frozen at commit 071b584: from then on an RTL change needs a reason from a report, a review finding or
+channels, and its global route leaves 318 of overflow; its detailed route was at 271 violations and still running when
+this round of work ended, so every layout check of the top is open in `signoff/pending`. The RTL is frozen at commit 071b584: from then on an RTL change needs a reason from a report, a review finding or
 a failing test.
 
 | target | specification | measured | run |
@@ -32,7 +32,7 @@ a failing test.
 | slice DRC, LVS, IR | clean, 1.5% | 0 DRC, LVS pass, 0.05% | runs/slice_signoff.rst |
 | top placed timing, `tall` | 10.016 ns | setup +0.183 ns, ideal clock; +0.13 ns and hold +0.10 ns after the tree (placement estimate, `scan_en` free) | runs/top_congestion.rst |
 | top global route, `tall` | no overflow | 318 after thirty rounds | runs/top_congestion.rst |
-| top detailed route, GDS and sign-off | SIGNOFF PASS | not finished in this round; the previous `tall` layout (three routing rounds) had 11,637 router violations and setup -1.656 ns | runs/top_route.rst |
+| top detailed route, GDS and sign-off | SIGNOFF PASS | not finished in this round: 271 router violations after six rounds and falling; the previous `tall` layout (three rounds) had 11,637 and setup -1.656 ns | runs/top_congestion.rst, runs/top_route.rst |
 | fine pass | 4,877 cycles | 4,877 (`FIGURE fine_pass_cycles`, workload run) | CI |
 | slice size | about 17,000 cells | 22,080 synthesized (ENGINES = 12), 26,490 after routing | runs/slice_synth.rst |
 | top size | about 10,000 own cells | 17,390 synthesized without ABC buffers, 22,944 placed (`tall`) | runs/top_congestion.rst |
