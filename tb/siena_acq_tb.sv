@@ -1395,7 +1395,13 @@ module siena_acq_tb;
 
   // main sequence
   initial begin
-    rst_n = 1'b0;
+    // rst_n starts high and falls 1 ns later, before the first clock edge. A start
+    // that is already low has no falling edge, so no asynchronous reset would act
+    // until that clock edge.
+    rst_n = 1'b1;
+    fork
+      #1ns rst_n = 1'b0;
+    join_none
     trig_sof = 1'b0;
     res_ready = 1'b0;
     scan_en = 1'b0;
