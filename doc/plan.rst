@@ -675,6 +675,19 @@ The RTL is frozen at commit 071b584, the commit of the per-set accumulator
 adders. From then on an RTL change needs a reason from a report, a review
 finding or a failing test, and is recorded with it.
 
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - The slices' scan inputs are wired as the layout's chains run: port
+       ``scan_in[k]`` into slice k div 2, through two of its chains. Before,
+       ``scan_in[3:0]`` fed slice 0 and slice 0 fed slice 1.
+     - Sign-off's equiv and rtl checks on the first routed top (run
+       ``top-tall-signoff-1``) found 16 of 5,713 macro inputs different from
+       the netlist and the RTL, all of them the slices' ``scan_in`` pins,
+       which the flow had rewired.
+
 .. list-table::
    :header-rows: 1
 
@@ -728,13 +741,13 @@ asynchronous active-low reset from a synchronizer.
 
 Each slice has four scan chains. At the top they are joined with the top's own
 segments into eight chains at ``scan_in[7:0]`` and ``scan_out[7:0]``, balanced
-within 10%. In the RTL the scan ports are placeholders. ``scan_in[3:0]`` feeds
-slice 0, whose ``scan_out`` feeds slice 1, ``scan_in[7:4]`` feeds slices 2 and
-3 in the same way, and every ``scan_out`` is driven low. The flow stitches the
-chains by location. A slice's four chains are cut west to east in equal
-lengths, and top chain k (0 to 7) takes the top's flops from the k-th eighth
-of the strip, west to east, and chains 2(k mod 2) and 2(k mod 2) + 1 of slice
-k div 2. Clock gates (``clock_gate`` around sg13g2_slgcp_1, test enable from
+within 10%. The RTL joins the slices into the chains, and the flow adds the
+top's flops. Chain k (0 to 7) enters at ``scan_in[k]`` and runs through chains
+2(k mod 2) and 2(k mod 2) + 1 of slice k div 2, as the RTL wires them. The flow
+then stitches the top's flops from the k-th eighth of the strip, west to east
+and by location, behind the second slice chain, up to ``scan_out[k]``, which
+the RTL drives low. A slice's four chains are cut west to east in equal
+lengths. Clock gates (``clock_gate`` around sg13g2_slgcp_1, test enable from
 ``scan_en``) stop the idle engines, the idle accumulator set's datapath, the
 rotator outside the fine phase and the history read rows outside replay.
 

@@ -156,7 +156,7 @@ route-top: $(TOP_RESULTS)/5_route.odb
 eco-top: $(TOP_RESULTS)/5_3_eco.odb
 final-top: $(TOP_RESULTS)/6_final.gds
 
-$(TOP_RESULTS)/4_cts.odb: $(call sha,$(TOP_RESULTS)/3_place.odb flow/tcl/clock_tree.tcl flow/top/clock_tree_prepare.tcl)
+$(TOP_RESULTS)/4_cts.odb: $(call sha,$(TOP_RESULTS)/3_place.odb flow/tcl/clock_tree.tcl flow/top/clock_tree_prepare.tcl flow/top/clock_tree_leaves.tcl)
 	$(call stage,$(TOP_ORFS),flow/tcl/clock_tree.tcl,4_1_cts)
 
 $(TOP_RESULTS)/5_route.odb: $(call sha,$(TOP_RESULTS)/4_cts.odb $(ROUTE_SCRIPTS) flow/top/route_prepare.tcl)

@@ -194,6 +194,10 @@ proc register_arrival {} {
   return [list [expr {$sum / $count}] $count]
 }
 
+if {[file exists $::env(LEVEL_DIR)/clock_tree_leaves.tcl]} {
+  source $::env(LEVEL_DIR)/clock_tree_leaves.tcl
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set register_mean ""

@@ -87,13 +87,11 @@ export PLACE_DENSITY = 0.65
 # clock tree's placement estimate only, and what routing costs is left to an
 # ECO on the routed database.
 export ROUTE_REPAIR = 0
-# The incremental reroute after the antenna diodes had not ended after 35
-# minutes, so the antennas are left to the detailed-route stage.
-export ROUTE_ANTENNAS = 0
 # The detailed-route stage's late antenna round (346 nets) went from 23,911 to
 # 333 router violations in 11 rounds of up to 20 minutes and was stopped, so
-# the stage ends after its first pass (0 violations at round 16) and the
-# antennas stay open (runs/top_closure.rst). The ECO skips its antenna round
-# with it.
+# the stage ends after its first pass (0 violations at round 16). Diodes are
+# put in at global routing instead, where the incremental reroute had not
+# ended after 35 minutes while the global route still overflowed; it has none
+# now. The ECO skips its antenna round with the detailed-route stage's.
 export ROUTE_END_ITERATION = 30
 endif

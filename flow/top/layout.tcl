@@ -49,10 +49,12 @@ proc top_layout {core_x0 core_y0 core_width channel} {
   lassign [master_size [lindex $slices 0]] slice_width slice_height
   set slice_x [list $core_x0 [expr { $core_x0 + $slice_width + $::slice_channel }] \
     [expr { $core_x1 - 2 * $slice_width - $::slice_channel }] [expr { $core_x1 - $slice_width }]]
+  # The row under each slice is cut too. Its top rail would straddle the
+  # slice's south edge and short to the slice's Metal1 obstruction there.
   foreach slice $slices x $slice_x orient {R0 R0 MY MY} {
     set x [snap_down $x $site_width]
     lappend placements [list [$slice getName] $x $north_y $orient]
-    lappend keepouts [list $x $north_y [expr { $x + $slice_width }] [expr { $north_y + $slice_height }]]
+    lappend keepouts [list $x [expr { $north_y - $row_height }] [expr { $x + $slice_width }] [expr { $north_y + $slice_height }]]
   }
 
   # The plain channel between the two slices of a pair gets no rows: its

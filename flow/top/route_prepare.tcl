@@ -1,12 +1,14 @@
 # Top-level settings ahead of global routing
 
-# Clock nets on Metal4 and Metal5
+# Clock nets on Metal4 to TopMetal1
 # Routed on any layer, the gated accumulator clocks wandered on Metal2 and
 # Metal3 through the congested accumulator channels: one net of 860 um
 # half-perimeter took 4,524 um of guides and 2.56 ns of wire delay at the fast
-# corner, so hold read -2.19 ns at global routing. Metal4 is 19% used and
-# Metal5 30%, so the clock tree is kept there, one layer each way.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
+# corner, so hold read -2.19 ns at global routing. On Metal4 and Metal5 alone
+# they could not cross an SRAM or a slice from south to north, since Metal4 is
+# blocked there and Metal5 runs east-west, and went round slice 1 instead
+# (3,704 um of guides for five flops). TopMetal1 runs north-south over both.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-TopMetal1
 
 # Antenna cells at the slice boundary
 

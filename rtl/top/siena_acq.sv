@@ -129,11 +129,15 @@ module siena_acq
   logic        result_found;
   logic        result_taken;
 
-  // scan chains through the slices, joined with the top's own segments in the flow
-  logic [3:0] west_chain;
-  logic [3:0] east_chain;
-  logic [3:0] unused_west_chain_tail;
-  logic [3:0] unused_east_chain_tail;
+  // scan chains
+  // Chain k enters slice k/2 and runs through two of its four chains. The
+  // flow joins the top's own flops behind them, up to scan_out[k].
+  logic [3:0] slice_scan_in [4];
+  logic [3:0] slice_scan_out [4];
+
+  for (genvar s = 0; s < 4; s++) begin : gen_slice_scan
+    assign slice_scan_in[s] = {slice_scan_out[s][2], scan_in[2*s+1], slice_scan_out[s][0], scan_in[2*s]};
+  end
 
   assign scan_out = '0;
 
@@ -362,8 +366,8 @@ module siena_acq
     .cand_busy(cand_busy[0]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(scan_in[3:0]),
-    .scan_out(west_chain)
+    .scan_in(slice_scan_in[0]),
+    .scan_out(slice_scan_out[0])
   );
 
   siena_slice u_slice1 (
@@ -390,8 +394,8 @@ module siena_acq
     .cand_busy(cand_busy[1]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(west_chain),
-    .scan_out(unused_west_chain_tail)
+    .scan_in(slice_scan_in[1]),
+    .scan_out(slice_scan_out[1])
   );
 
   siena_slice u_slice2 (
@@ -418,8 +422,8 @@ module siena_acq
     .cand_busy(cand_busy[2]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(scan_in[7:4]),
-    .scan_out(east_chain)
+    .scan_in(slice_scan_in[2]),
+    .scan_out(slice_scan_out[2])
   );
 
   siena_slice u_slice3 (
@@ -446,8 +450,8 @@ module siena_acq
     .cand_busy(cand_busy[3]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(east_chain),
-    .scan_out(unused_east_chain_tail)
+    .scan_in(slice_scan_in[3]),
+    .scan_out(slice_scan_out[3])
   );
 
 endmodule
