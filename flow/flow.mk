@@ -172,11 +172,18 @@ $(TOP_RESULTS)/5_3_eco.odb: $(call sha,$(TOP_RESULTS)/5_route.odb flow/tcl/extra
 	$(call stage,$(TOP_ORFS) EXTRACT_STAGE=5_route,flow/tcl/extract.tcl,5_3_extract)
 	$(call stage,$(TOP_ORFS),flow/tcl/eco.tcl,5_3_eco)
 
-# TOP_ECO=0 streams the routed database without the ECO.
+# TOP_ECO=0 leaves the ECO out.
 TOP_ECO ?= 1
-TOP_FINAL_INPUT = $(if $(filter 1,$(TOP_ECO)),5_3_eco,5_route)
-$(TOP_RESULTS)/6_final.gds: $(call sha,$(TOP_RESULTS)/$(TOP_FINAL_INPUT).odb flow/tcl/final.tcl)
-	$(call stage,$(TOP_ORFS) FINAL_INPUT=$(TOP_FINAL_INPUT),flow/tcl/final.tcl,6_final)
+TOP_ROUTED = $(if $(filter 1,$(TOP_ECO)),5_3_eco,5_route)
+
+# antenna diodes on the routed database (flow/tcl/antenna.tcl)
+.PHONY: antenna-top
+antenna-top: $(TOP_RESULTS)/5_4_antenna.odb
+$(TOP_RESULTS)/5_4_antenna.odb: $(call sha,$(TOP_RESULTS)/$(TOP_ROUTED).odb flow/tcl/antenna.tcl)
+	$(call stage,$(TOP_ORFS) ANTENNA_STAGE=$(TOP_ROUTED),flow/tcl/antenna.tcl,5_4_antenna)
+
+$(TOP_RESULTS)/6_final.gds: $(call sha,$(TOP_RESULTS)/5_4_antenna.odb flow/tcl/final.tcl)
+	$(call stage,$(TOP_ORFS) FINAL_INPUT=5_4_antenna,flow/tcl/final.tcl,6_final)
 	$(TOP_ORFS) GDS_ALLOW_EMPTY='$(TOP_EMPTY_CELLS)' do-gds
 
 # layout pictures for the run records

@@ -57,3 +57,9 @@ top-tall-crossings-2,top,signoff,,,,,,,"--only crossings after listing the slice
 top-tall-own-1,top,own checks,-6.699,,-1.370,,,,"make own-checks on both routed 6_final: scan shift PASS (8 top chains of 2088-2089 flops, 4 slice chains of 813), reset X PASS, flat timing FAIL (equal to sign-off's worst paths), ADC interface met at both corners, clock report PASS (top skew 2.797 ns slow), ADC supply PASS 0.11 mV"
 top-tall-recheck-1,top,signoff,,,,,,,"--only structure placement grid parasitics corners constrained exceptions sdc power macros, after the stale pending rows were removed: all 10 PASS"
 top-tall-eco-1,top,5_3_eco,-2.809,-52.78,,0,1,,"variant tall_eco2 (ECO on the signed-off route): 83 + 494 buffers, 209 resized, 1,471 nets rerouted, 1 router violation after 30 rounds; sign-off --only slack,clocks,electrical,antenna,routing: hold met, recovery -0.594 ns, 116 slew / 79 cap pins, 378 antenna nets, 4 shorts"
+top-tall-eco-drc,top,signoff,,,,,0,,"signoff --only drc with the kit's extra rules on variant tall_eco2 (-j 4): back, front, wells and extra1-3, extra5 0 errors in 9 to 33 min, extra0 0 errors after 144 min, extra4 still running after 160 min; the extra rules are left out of the top's runs from here on, as a release run leaves them out over 10,000 cells"
+top-tall-cts-5,top,4_cts,0.03,,0.10,,,,"second pass from synthesis: rows cut under the slices, leaf buffers moved to their registers (46 leaves, 23 parents), RTL slice scan wiring; 502 hold buffers (1858 before), 1 min; slices 0.57, -0.31, 0.03, 0.44 ns from the registers' mean 3.53 ns"
+top-tall-grt-15,top,5_1_grt,-0.49,-11.44,-1.85,0,,,"clocks on Metal4 to TopMetal1, diodes at global route (361 jumpers, 115 diodes, 0 antenna violations left), 3 min, 5392260 um; functional mode (scan_en 0) +0.18 ns setup at the slow corner"
+top-tall-grt-16,top,5_1_grt,-1.15,-8.37,-0.61,0,,,"experiment tall_cl, not kept: each accumulator clock gate split, a twin for its main-channel registers (34, 77, 28 and 50 registers); 1467 hold buffers at the tree; setup -1.15 ns in the functional mode on gen_set[0].write_data"
+top-tall-drt-5,top,5_2_route,-1.43,-19.84,-1.44,0,0,,"first pass to 0 router violations after round 14, 47 min; 117 nets over the antenna ratio (346 before); slack on the ECO's extraction with scan_en free"
+top-tall-antenna-test,top,5_4_antenna,,,,0,0,,"experiment tall_ant / tall_ant2 on top-tall-drt-5 (4 threads): 183 diodes, 117 nets routed again, 13 nets left (31 min); a second round on that left 1 (11 min)"

@@ -13,6 +13,13 @@ synth = "build/top/results/ihp-sg13g2/siena_acq/$variant/1_2_yosys.v"
 odb = "build/top/results/ihp-sg13g2/siena_acq/$variant/6_final.odb"
 gds = "build/top/results/ihp-sg13g2/siena_acq/$variant/6_final.gds"
 
+# The kit's extra rules are left out, as a release run leaves them out for a
+# block of over 10,000 cells. Two of their six deck runs took over 106 minutes
+# on the top (run top-tall-eco-drc in runs/top_closure.rst), against about 35
+# for the main rules.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 

@@ -2,7 +2,7 @@
 
 source flow/tcl/open.tcl
 set ::clock_tree_built 1
-# The top's final stage starts from its timing ECO (FINAL_INPUT=5_3_eco).
+# The top's final stage starts from its antenna stage (FINAL_INPUT=5_4_antenna).
 set input 5_route
 if {[info exists ::env(FINAL_INPUT)]} {
   set input $::env(FINAL_INPUT)
