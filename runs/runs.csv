@@ -63,3 +63,4 @@ top-tall-grt-15,top,5_1_grt,-0.49,-11.44,-1.85,0,,,"clocks on Metal4 to TopMetal
 top-tall-grt-16,top,5_1_grt,-1.15,-8.37,-0.61,0,,,"experiment tall_cl, not kept: each accumulator clock gate split, a twin for its main-channel registers (34, 77, 28 and 50 registers); 1467 hold buffers at the tree; setup -1.15 ns in the functional mode on gen_set[0].write_data"
 top-tall-drt-5,top,5_2_route,-1.43,-19.84,-1.44,0,0,,"first pass to 0 router violations after round 14, 47 min; 117 nets over the antenna ratio (346 before); slack on the ECO's extraction with scan_en free"
 top-tall-antenna-test,top,5_4_antenna,,,,0,0,,"experiment tall_ant / tall_ant2 on top-tall-drt-5 (4 threads): 183 diodes, 117 nets routed again, 13 nets left (31 min); a second round on that left 1 (11 min)"
+slice-signoff-3,slice,signoff,0.867,,0.062,,0,450762,"signoff run in full on the same routed slice after the bench change (rst_n falling edge before the first clock edge): SIGNOFF PASS, 26 min, -j 6"

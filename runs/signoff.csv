@@ -9,7 +9,7 @@ siena_slice,exceptions,3
 siena_slice,hold_slack_ns,0.061713
 siena_slice,max_delays_ns,12.504
 siena_slice,period_ns,10.016
-siena_slice,power_mw,20.7009
+siena_slice,power_mw,20.7011
 siena_slice,setup_slack_ns,0.866843
 siena_slice,synth_cells,23708
 siena_slice,timed_endpoints,19823

@@ -88,3 +88,17 @@ wire length                         1,192,948 um
 ==================================  ===========================
 
 The figures are in ``runs/signoff.csv`` (written by ``--record``).
+
+Third run, after the bench change
+---------------------------------
+
+The bench now drives ``rst_n`` high at time 0 and low 1 ns later, so that the
+asynchronous resets see a falling edge before the first clock edge (gate-level
+runs from a random start had left the slices' reset synchronizers released).
+The slice's layout and RTL are unchanged. ``signoff run
+signoff/siena_slice.toml -j 6 --record`` on the same routed slice, run
+``slice-signoff-3``, 26 minutes beside the top's antenna stage::
+
+   SIGNOFF PASS siena_slice: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Its figures equal the second run's (setup +0.867 ns, hold +0.062 ns).
