@@ -182,8 +182,11 @@ antenna-top: $(TOP_RESULTS)/5_4_antenna.odb
 $(TOP_RESULTS)/5_4_antenna.odb: $(call sha,$(TOP_RESULTS)/$(TOP_ROUTED).odb flow/tcl/antenna.tcl)
 	$(call stage,$(TOP_ORFS) ANTENNA_STAGE=$(TOP_ROUTED),flow/tcl/antenna.tcl,5_4_antenna)
 
-$(TOP_RESULTS)/6_final.gds: $(call sha,$(TOP_RESULTS)/5_4_antenna.odb flow/tcl/final.tcl)
-	$(call stage,$(TOP_ORFS) FINAL_INPUT=5_4_antenna,flow/tcl/final.tcl,6_final)
+# TOP_ANTENNA=0 streams the routed database without the antenna stage.
+TOP_ANTENNA ?= 1
+TOP_FINAL_INPUT = $(if $(filter 1,$(TOP_ANTENNA)),5_4_antenna,$(TOP_ROUTED))
+$(TOP_RESULTS)/6_final.gds: $(call sha,$(TOP_RESULTS)/$(TOP_FINAL_INPUT).odb flow/tcl/final.tcl)
+	$(call stage,$(TOP_ORFS) FINAL_INPUT=$(TOP_FINAL_INPUT),flow/tcl/final.tcl,6_final)
 	$(TOP_ORFS) GDS_ALLOW_EMPTY='$(TOP_EMPTY_CELLS)' do-gds
 
 # layout pictures for the run records
