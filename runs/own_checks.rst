@@ -358,3 +358,51 @@ DRC before it wrote ``report.json``, which the script reads. Sign-off's own
 ``ir`` check had already ended in that run: VDD 6.22% (74.6 mV) at
 ``antenna_slice_1114``, on the rail that shorts to slice 3's edge, and VSS,
 VDDA and VSSA within their limits. The slice's own run gives 0.05%.
+
+Second pass (tall_e)
+--------------------
+
+``make TOP_VARIANT=tall_e`` with ``check-scan``, ``check-reset``,
+``check-flat`` and ``check-clock`` on the routed ``6_final`` of both levels
+(the slice as signed off, and the top's ECO database streamed without the
+antenna stage), with both levels' parasitics from their sign-off runs::
+
+   scan_shift: PASS (slice 4 chains of 813 to 813 flops, 2636 cycles, 0 mismatches; top 8 chains of 2088 to 2089 flops, 6464 cycles, 0 mismatches)
+   reset_x: PASS (unknown before reset, then 74 samples from reset on: reg_ack/res_valid unknown in 0, data outputs in 0)
+   func/slow        -3.941    -49.065     -0.018     -0.034        4.869        1.365        4.928        1.070
+   func/fast         3.381      0.000     -0.027     -0.054        7.133        0.763        6.960        0.116
+   shift/slow       10.087      0.000     -0.018     -0.034       34.853        1.365       34.912        1.070
+   shift/fast       16.164      0.000     -0.027     -0.054       37.117        0.763       36.944        0.116
+   flat_timing: FAIL (func/fast hold_wns -0.027; func/slow setup_wns -3.941 hold_wns -0.018; shift/fast hold_wns -0.027; shift/slow hold_wns -0.018)
+   level top slow: 3702 registers, insertion 3.206 / 3.910 / 5.419 ns (min / mean / max), skew 2.213
+   ports top slow: 144 port registers, insertion 3.349 / 4.015 / 4.582 ns, skew 1.233, furthest 0.671 ns from the mean of all
+   macro top slow: ADC clock 3.852 ns, capture registers 3.894 ns (-0.042)
+   macro top slow: u_slice0/clk 2.214 ns at the pin (the view adds its own latency)
+   macro top slow: u_slice1/clk 1.699 ns at the pin (the view adds its own latency)
+   macro top slow: u_slice2/clk 2.192 ns at the pin (the view adds its own latency)
+   macro top slow: u_slice3/clk 1.933 ns at the pin (the view adds its own latency)
+   clock_report: PASS (trees built at both levels; register skew 0.218 to 2.213 ns over levels and corners)
+
+The columns of the flat-timing table are setup WNS and TNS, hold WNS and TNS,
+then the ADC interface's setup and hold on its data outputs and its
+configuration inputs, all in ns. Flat timing again equals sign-off's slack
+check on the worst paths, and the ADC interface meets setup and hold at both
+corners (0.116 ns of hold on the configuration inputs at the fast corner is
+the smallest margin). With the slice's 1.548 ns inside, the slices' clocks
+arrive 0.15, 0.66, 0.17 and 0.43 ns before the top registers' mean of 3.910 ns
+at the slow corner; in the first pass slice 1 was 0.76 ns late. The history
+banks' clocks spread further from their register rows than the accumulator
+banks' (up to 1.29 ns early for banks 1 and 4, against 0.19 ns at most for the
+accumulator), which the report shows but does not judge.
+
+After the sign-off run had written its ``report.json`` and IR files
+(top-tall-signoff-3), ``check-adc-supply`` and ``check-ir`` ran on the same
+layout::
+
+   adc_supply: PASS (VDDA 0.11 mV, 6.9% of the current limit; VSSA 0.11 mV, 6.9% of the current limit at 22 mA)
+   rail    slice %    top %    sum %  slice mV    top mV
+   VDD       0.049    0.164    0.214      0.59      1.97
+   VDDA          -    0.009        -         -      0.11
+   VSS       0.049    0.168    0.217      0.59      2.02
+   VSSA          -    0.009        -         -      0.11
+   ir_split: PASS (slice and top together VDD 0.214%, VSS 0.217%, limit 3.0%; each level within 1.5%)

@@ -64,3 +64,7 @@ top-tall-grt-16,top,5_1_grt,-1.15,-8.37,-0.61,0,,,"experiment tall_cl, not kept:
 top-tall-drt-5,top,5_2_route,-1.43,-19.84,-1.44,0,0,,"first pass to 0 router violations after round 14, 47 min; 117 nets over the antenna ratio (346 before); slack on the ECO's extraction with scan_en free"
 top-tall-antenna-test,top,5_4_antenna,,,,0,0,,"experiment tall_ant / tall_ant2 on top-tall-drt-5 (4 threads): 183 diodes, 117 nets routed again, 13 nets left (31 min); a second round on that left 1 (11 min)"
 slice-signoff-3,slice,signoff,0.867,,0.062,,0,450762,"signoff run in full on the same routed slice after the bench change (rst_n falling edge before the first clock edge): SIGNOFF PASS, 26 min, -j 6"
+top-tall-eco-2,top,5_3_eco,0.70,,-1.26,0,0,,"ECO on top-tall-drt-5: 86 buffers in 270 nets, 949 hold buffers, 1086 cells changed, 1991 nets routed again, 0 router violations after 21 rounds (90 min); functional mode on a fresh extraction in the flow's view: setup +0.70 ns slow, 730 hold endpoints to -1.26 ns; 204 antenna nets"
+top-tall-signoff-2,top,signoff,-3.941,-49.07,-0.027,0,0,511176,"signoff run in full on tall_e (ECO database without the antenna stage, extra DRC rules left out), 24 min: FAIL only on the stale pending rows of equiv, rtl, routing, ir and drc"
+top-tall-signoff-3,top,signoff,-3.941,-49.07,-0.027,0,0,511176,"the same run after removing those rows: SIGNOFF OPEN, 25 passed; open slack (setup 71 endpoints through the ECO's hold buffers, hold 5 SRAM inputs by 27 ps), clocks (7 pins at 1012 ps, port skew 0.639 ns), electrical (85/73 pins), antenna (204 nets), mutants (25 of 30); DRC, LVS, IR 0.164%/0.168%, equiv, rtl, gatesim pass"
+top-tall-own-2,top,own checks,-3.941,,-0.027,,,,"make own-checks pieces on tall_e: scan shift PASS, reset X PASS, flat timing FAIL (equal to sign-off), ADC interface met both corners, clock report PASS (top skew 2.213 ns slow), ADC supply PASS 0.11 mV, IR split PASS (VDD 0.214%, VSS 0.217% over both levels)"

@@ -1,4 +1,19 @@
 name,figure,value
+siena_acq-tall_e,bench_fine_pass_cycles,4877
+siena_acq-tall_e,bench_frame_cycles,11432
+siena_acq-tall_e,cell_area_um2,511176
+siena_acq-tall_e,core_area_um2,7.67834e+06
+siena_acq-tall_e,die_area_um2,7.77997e+06
+siena_acq-tall_e,excepted_endpoints,7442
+siena_acq-tall_e,exceptions,3
+siena_acq-tall_e,hold_slack_ns,-0.027472
+siena_acq-tall_e,max_delays_ns,25.008
+siena_acq-tall_e,period_ns,10.016
+siena_acq-tall_e,power_mw,165.228
+siena_acq-tall_e,setup_slack_ns,-3.94067
+siena_acq-tall_e,synth_cells,18739
+siena_acq-tall_e,timed_endpoints,25991
+siena_acq-tall_e,wire_length_um,4.85507e+06
 siena_slice,bench_fine_pass_cycles,4877
 siena_slice,bench_frame_cycles,11432
 siena_slice,cell_area_um2,450762

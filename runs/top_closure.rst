@@ -215,3 +215,165 @@ and the clock items are unchanged, since the ECO leaves clock nets alone. The
 ECO's layout was not taken through the whole sign-off in this round (DRC and
 LVS take most of an hour at the top), so the layout signed off stays the one
 without it.
+
+Second pass: rails, clock wires, antennas and scan (top-tall-cts-5 on)
+-----------------------------------------------------------------------
+
+The first pass left four kinds of fault that the layout itself caused, and
+this pass takes the top again from synthesis with a fix for each. All runs
+used 8 threads unless a line says otherwise.
+
+- Shorts at the slice edges. The row under each slice ended at the slice's
+  south edge, so its top rail straddled the edge and overlapped the slice's
+  Metal1 obstruction by 0.21 um. The keep-out of each slice now takes the row
+  under it as well (``flow/top/layout.tcl``). The rails nearest the slices
+  are then 3.78 um below them.
+- Clock wires round the slices. Over an SRAM the free layers are Metal5 and
+  TopMetal1, over a slice TopMetal1 alone, and Metal5 runs east-west. Clock
+  nets held to Metal4 and Metal5 could not cross a bank or a slice from the
+  pin channels to the main channel, so they went round slice 1. Clocks may now
+  use Metal4 to TopMetal1 (``flow/top/route_prepare.tcl``).
+- Clock leaf buffers far from their registers. The tree builder puts its
+  buffers on H-tree branch points, which under the gated accumulator clocks
+  fall on the SRAM columns, and legalization pushed them into the pin
+  channels: 57 of 499 leaves sat more than 80 um from their registers, 49 of
+  them on the accumulator's gated clocks, up to 885 um away. A hook after the
+  tree (``flow/top/clock_tree_leaves.tcl``) moves each such leaf buffer to the
+  centre of its registers, and then each parent to the centre of its moved
+  children. In this run it moved 46 leaves (15,977 um in all) and 23 parents
+  (8,674 um).
+- Antennas. Diodes now go in at global routing (``repair_antennas``, with
+  jumpers), where the incremental reroute had been too slow while the global
+  route still overflowed. A new stage after the ECO (``flow/tcl/antenna.tcl``)
+  repairs what detailed routing leaves, in up to two rounds. Unlike the
+  router's own late round it puts the filler back only after routing, so
+  only the nets with a new diode are routed again.
+- Scan. Sign-off's equiv and rtl checks had found the slices' ``scan_in``
+  pins wired differently in the layout than in the RTL. The RTL now joins
+  port ``scan_in[k]`` to two chains of slice k div 2, and the flow appends
+  the top's flops behind them (``flow/top/chains.tcl``). This is the one RTL
+  change since the freeze, listed in the specification.
+
+The tree stage took one minute and added 502 hold buffers (1,858 in the first
+pass), with setup +0.03 ns and hold +0.10 ns on placement parasitics. The
+slices' clock pins came 0.57, -0.31, 0.03 and 0.44 ns from the registers'
+mean of 3.53 ns (slow corner, placement parasitics, with the slice's 1.548 ns
+inside). Global routing took 3 minutes with no overflow and 5,392,260 um of
+wire. It added 361 jumpers on 263 nets and 115 diodes, after which it found no
+antenna violation. On global-route parasitics, with ``scan_en`` free as the
+flow sees it, setup read -0.49 ns and hold -1.85 ns. With ``scan_en`` held at
+0, as in the functional mode, the worst setup endpoint was +0.18 ns at the
+slow corner (against -2.97 ns in the first pass, top-tall-grt-13).
+
+Two ideas were judged at global route and not kept:
+
+- Splitting each accumulator clock gate in two, one twin for its registers in
+  the main channel (variant ``tall_cl``, from the same placement). Hold at
+  global route improved from -1.85 to -0.61 ns, but the tree stage added
+  1,467 hold buffers, and setup in the functional mode fell from +0.18 to
+  -1.15 ns on ``u_accum/gen_set[0].write_data``.
+- The router's own late antenna round, as in the first pass (above).
+
+Detailed routing reached 0 violations after round 14 in 47 minutes (32,576,
+11,545, 10,340, ..., 37, 37, 0). It left 117 nets over the antenna ratio
+(346 in the first pass), 78 of their 148 violating layers on Metal3 and 49 on
+Metal4. The antenna stage was tried on this route beside the ECO (variant
+``tall_ant``, 4 threads): 183 diodes and 117 nets routed again left 13 nets in
+31 minutes, and a second round on that result (``tall_ant2``) left one.
+
+The ECO (``flow/tcl/eco.tcl``) ran on that route with its own extraction.
+With ``scan_en`` free, as the flow sees it, it found setup -1.43 ns and hold
+-1.44 ns, then:
+
+- ``repair_design``: 132 slew and 176 capacitance violations; 86 buffers in
+  270 nets, 35 cells resized;
+- setup repair: 83 endpoints, 16 cells sized up and 3 pin swaps;
+- hold repair: 767 endpoints, 949 buffers, to +0.10 ns on its estimate;
+- 1,086 new, resized or moved cells and 1,991 nets routed again. Detailed
+  routing went 24,979, 4,296, 3,675, 883, 598, 390, ..., 41, 2, 3, 2 and 0
+  over 21 rounds, in 90 minutes (one round held a single thread for 20).
+
+Re-extracted in a session of its own, in the functional mode and in the
+flow's view, setup is met with +0.70 ns at the slow corner, and 730 hold
+endpoints miss, down to -1.26 ns, nearly all of them SRAM inputs, where the
+SRAM's fast view asks for 0.38 ns of hold. A second hold repair on that view
+(probe, not part of the flow) could not place buffers for most of them and
+stopped at -0.265 ns (RSZ-0064). Sign-off, with its own extraction and the
+same SRAM views, found only 5 hold misses of at most 27 ps (below), and the
+ECO's own figure after rerouting was +0.10 ns. Why the flow's fresh session
+differs from both by over a nanosecond was not traced.
+
+The ECO's reroute left 204 nets over the antenna ratio. The antenna stage then
+ran on it in the flow (``5_4_antenna``).
+
+The antenna stage on the ECO database (``5_4_antenna``, 8 threads) added 321
+diodes on the 204 nets in its first round. Its detailed routing went 6,290,
+1,039, 774, 420, 364, 347, 315, 303, 279, 263, 115, 64 and 45 in the first
+70 minutes, with single rounds of up to 20 minutes on one thread. It had not
+ended when the sign-off run had to start, so the layout signed off in this
+round is the ECO database streamed without it: variant ``tall_e``, which is
+``make final-top TOP_VARIANT=tall TOP_ANTENNA=0``. ``make final-top`` as
+committed runs the stage.
+
+Sign-off run of the second pass (top-tall-signoff-2 and -3)
+-----------------------------------------------------------
+
+``signoff run signoff/siena_acq.toml -D variant=tall_e -j 8 --out
+build/signoff/siena_acq --record`` ran in full on ``tall_e`` in 24 minutes
+(the kit's extra DRC rules left out, as a release run leaves them out over
+10,000 cells). It failed equiv, rtl, routing, ir and drc only on their pending
+rows from the first pass ("nothing fails under the pending row"). The rows
+were removed and the whole run was made again on the same layout
+(top-tall-signoff-3, 25 minutes)::
+
+   SIGNOFF OPEN siena_acq-tall_e (not signed off): 25 passed; open: mutants, antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, faults, record
+
+Against the first pass:
+
+=============================  =========================  =========================
+item (sign-off)                first pass (tall)          second pass (tall_e)
+=============================  =========================  =========================
+setup, slow, func              -6.699 ns, 188 ends        -3.941 ns, 71 ends
+setup TNS, slow                -188.1 ns                  -49.07 ns
+hold                           -1.370 ns slow,            -0.018 ns slow,
+                               -1.119 ns fast             -0.027 ns fast (5 ends)
+slew / capacitance, slow       225 / 121 pins             85 / 73 pins
+clock slew, typ                1,128.5 ps, 33 pins        1,012.4 ps, 7 pins
+port-register skew, slow       1.844 ns                   0.639 ns (3 of 144)
+antenna                        346 nets                   204 nets
+routing                        4 shorts                   clean
+IR drop, VDD / VSS             6.22% / within 1.5%        0.164% / 0.168%
+equiv, rtl                     16 slice pins differ       pass
+gate-level runs                fail from seed2            pass
+DRC (main rules)               not finished               clean
+LVS                            pass                       pass
+=============================  =========================  =========================
+
+The worst setup path (``u_accum/gen_set[0].tail_row[76]`` to
+``u_accum/replay_row[76]``) runs through five of the ECO's hold buffers
+(``sg13g2_dlygate4sd3_1``), each driving 190 to 320 fF of wire, 2.2 to 2.5 ns
+apiece. The ECO repairs hold with the extraction for the nets that it found,
+but with none for the nets that it makes (EST-0027), so it chose delay cells
+that drive no wire, and the reroute gave them long ones. The same holds for
+``repair_design``, which buffers a long net once and sees no wire behind the
+new buffer. The next round should estimate the new nets' parasitics inside
+the ECO, or repair hold at the tree stage with a larger margin so that the ECO
+has less to do. Hold itself is nearly closed (5 endpoints, all accumulator
+SRAM inputs, by at most 27 ps).
+
+The clock items left are the gated accumulator write clock's leaf at
+``gen_set[0].write_address[1]`` (1,012 ps of slew at the typical corner) and
+three port registers in ``u_accum/replay_row``. Flat timing and the clock
+report are in ``own_checks.rst``.
+
+.. image:: top_routed.png
+
+The picture is ``tall_e``'s ``6_final``: TopMetal1 (orange, north-south) now
+carries the nets and clock wires that cross the accumulator columns, and a few
+cross the slices.
+
+The extra DRC rules were run once on the first ECO layout (``tall_eco2``,
+``--only drc -j 4``, run top-tall-eco-drc): back, front, wells, extra1,
+extra2, extra3 and extra5 ended with 0 errors in 9 to 33 minutes, extra0 with
+0 errors after 144 minutes, and extra4 was still running after four hours when
+the session ended.

@@ -9,7 +9,7 @@ correlator slices `siena_slice` (twelve lag engines and one SRAM each) are harde
 
 ![placed top level](runs/top_placed.png)
 
-The routed slice is in runs/slice_routed.png, the routed top (`tall`, as signed off) in runs/top_routed.png.
+The routed slice is in runs/slice_routed.png, the routed top (`tall_e`, as signed off) in runs/top_routed.png.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review findings with their tests are in
@@ -18,35 +18,42 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 ## Status
 
 The slice `siena_slice` is **signed off**: its full `signoff run` gives SIGNOFF PASS on the routed slice
-(runs/slice_signoff.rst, second routed slice). The top `siena_acq` is **not signed off**. At the specification's
-50% starting utilization it does not route: three floorplans at 50% overflowed in global routing by 134,419 to
-171,319 (runs/top_congestion.rst). The top is built as the variant `tall` at 26%. It now routes globally without
-overflow and in detail with 0 router violations. Its full `signoff run` was stopped in DRC, after 82 minutes,
-before its verdict line: LVS, crossings and the checks named in runs/top_closure.rst pass, and what fails is
-listed in `signoff/pending` with its figure. The layout signed off is the
-detailed route without the late antenna round and without the timing ECO; `make final-top` as committed runs both.
+(runs/slice_signoff.rst, third run). The top `siena_acq` is **not signed off**. At the specification's 50%
+starting utilization it does not route: three floorplans at 50% overflowed in global routing by 134,419 to
+171,319 (runs/top_congestion.rst). The top is built as the variant `tall` at 26%. In this round it was taken
+again from synthesis with the fixes in runs/top_closure.rst (second pass). Its full `signoff run` (run
+top-tall-signoff-3, SIGNOFF OPEN) passes DRC on the kit's main rules, LVS, routing, IR drop, equivalence, gate-level runs,
+crossings and the other structural checks. It fails setup (-3.941 ns), hold by at most 27 ps, clock slew and
+port skew, slew and capacitance, antennas and the mutant bar, each listed in `signoff/pending` with its
+figure. The layout signed off is the timing ECO's database without the antenna stage (variant `tall_e`, that is
+`make final-top TOP_VARIANT=tall TOP_ANTENNA=0`), since the antenna stage had not ended when the run had to
+start. The kit's extra DRC rules are left out of the top's runs, as a release run leaves them out over 10,000
+cells; on the previous layout six of their seven deck runs ended clean and one did not end in four hours.
+
 The RTL is frozen at commit 071b584: from then on an RTL change needs a reason from a report, a review finding or
-a failing test.
+a failing test. One change has been made since, with its reason, in the specification's RTL change list: the
+slices' scan inputs are wired in the RTL as the layout's chains run them.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks) | runs/slice_signoff.rst |
-| slice timing | 10.016 ns, setup slow, hold fast | setup +0.867 ns, hold +0.062 ns (extracted, 5% OCV, 0.3 ns uncertainty) | runs/slice_signoff.rst |
-| slice DRC, LVS, IR | clean, 1.5% | 0 DRC, LVS pass, 0.05% | runs/slice_signoff.rst |
-| top global route, `tall` | no overflow | 0 (Metal5 and TopMetal1 at full capacity, clocks on Metal4 and Metal5) | runs/top_closure.rst |
-| top detailed route | clean | 0 router violations (1 after the ECO); 346 nets over the antenna ratio; 4 shorts of the VDD rail to the slices' edges | runs/top_closure.rst |
-| top sign-off, `tall` | SIGNOFF PASS | FAIL items as listed (the run was stopped before its verdict line, in DRC); LVS pass; DRC not finished, 0 errors in the seven deck runs that ended | runs/top_closure.rst |
-| top timing, `tall` | 10.016 ns | as signed off: setup -6.699 ns, hold -1.370 ns; after the ECO (sign-off's slack check only): setup -2.809 ns, hold met, recovery -0.594 ns | runs/top_closure.rst |
-| top clocks | slices balanced with their latency | slice pins fed 0.11 to 0.36 ns after the registers' mean (1.5 ns before); 33 clock pins over 150 ps slew | runs/top_closure.rst |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks) | slice-signoff-3, runs/slice_signoff.rst |
+| slice timing | 10.016 ns, setup slow, hold fast | setup +0.867 ns, hold +0.062 ns (extracted, 5% OCV, 0.3 ns uncertainty) | slice-signoff-3 |
+| slice DRC, LVS, IR | clean, 1.5% | 0 DRC, LVS pass, 0.05% | slice-signoff-3 |
+| top global route, `tall` | no overflow | 0 (clocks on Metal4 to TopMetal1), 3 min | top-tall-grt-15, runs/top_closure.rst |
+| top detailed route | clean | 0 router violations after the ECO; 204 nets over the antenna ratio (the antenna stage took 117 to 13 to 1 nets on the route before the ECO) | top-tall-drt-5, top-tall-antenna-test |
+| top sign-off, `tall_e` | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; slack, clocks, electrical, antenna and mutants open | top-tall-signoff-3 |
+| top DRC, LVS, IR | clean, 1.5% | 0 DRC (main rules), LVS pass, VDD 0.164%, VSS 0.168% | top-tall-signoff-3 |
+| top timing, `tall_e` | 10.016 ns | setup -3.941 ns (71 endpoints, through the ECO's hold buffers), hold -0.027 ns (5 endpoints) | top-tall-signoff-3 |
+| top clocks | slices balanced with their latency, slew 150 ps, port skew 0.5 ns | slices 0.15 to 0.66 ns early; 7 clock pins over 150 ps (1,012 ps); port skew 0.639 ns | runs/own_checks.rst, top-tall-signoff-3 |
 | fine pass | 4,877 cycles | 4,877 (`FIGURE fine_pass_cycles`, workload run) | CI |
 | slice size | about 17,000 cells | 22,080 synthesized (ENGINES = 12), 26,490 after routing | runs/slice_synth.rst |
-| top size | about 10,000 own cells | 17,390 synthesized without ABC buffers, 22,944 placed (`tall`) | runs/top_congestion.rst |
+| top size | about 10,000 own cells | 17,390 synthesized without ABC buffers, 28,152 placed after the ECO (`tall_e`) | top-tall-signoff-3 |
 | utilization | slices 52%, top 50% (starting) | slice 52.0%; top 26.0% starting and 29.6% placed (`tall`), since 50% does not route | runs/top_congestion.rst |
 | outline | strip of about 5:1 | 5,223.84 x 1,364.58 um at 50% (3.8:1), 5,223.84 x 1,489.32 um as built (3.5:1) | doc/plan.rst |
-| bench | twelve runs, BENCH PASS | 12 of 12 pass, coverage 99.9% of lines and 97.8% of branches | CI |
-| gate-level runs, top | every start passes | all twelve tests fail from random start seed2 (a slice assertion at the first edge); the other starts pass | signoff/pending |
+| bench | twelve runs, BENCH PASS | 12 of 12 pass, coverage 99.9% of lines and 98.3% of branches | CI, top-tall-signoff-3 |
+| gate-level runs, top | every start passes | all 24 pass from seed1, seed2, seed3 and all ones | top-tall-signoff-3 |
 | mutants | 26 of 30, 14 of 20 control | top 25 of 30 (open) and 19 of 20; slice 27 of 30 and 17 of 20 | CI, runs/slice_signoff.rst |
-| ADC supply, flat timing, IR split | 12 mV, met flat, 1.5% a level | ADC supply 0.11 mV (pass); flat timing fails as sign-off does (setup -6.699 ns), ADC interface met at both corners; IR split not run (it reads sign-off's report.json, which the stopped run did not write) | runs/own_checks.rst |
+| ADC supply, flat timing, IR split | 12 mV, met flat, 1.5% a level | ADC supply 0.11 mV (pass); flat timing fails as sign-off does (setup -3.941 ns), ADC interface met at both corners; IR split VDD 0.049% + 0.164%, VSS 0.049% + 0.168% (pass) | runs/own_checks.rst (second pass) |
 
 Figures come from the runs named, on the commit that carries this README.
 
@@ -67,7 +74,7 @@ scan and constraint checks, and `signoff run --early` on the placed slice and th
 | `make cases` | regenerates the bench stimulus and expectations in `tests/cases/` from the reference model |
 | `make model` | builds and runs the Murphi models of the history replay and the accumulator (outside CI) |
 | `make place` | both levels through detailed placement; `make check-floorplan` holds them to the floorplan targets |
-| `make final-top TOP_VARIANT=tall` | the top as built for sign-off (26% starting utilization), through the timing ECO (`TOP_ECO=0` leaves it out) and GDS |
+| `make final-top TOP_VARIANT=tall` | the top as built for sign-off (26% starting utilization), through the timing ECO and the antenna stage to GDS (`TOP_ECO=0` and `TOP_ANTENNA=0` leave them out) |
 | `make signoff` | rebuilds both levels to GDS, runs `signoff` at each and the project's own checks (`make own-checks`), outside CI |
 | `make views check-views` | regenerates and checks the ADC views |
 
