@@ -28,7 +28,7 @@ port skew, slew and capacitance, antennas and the mutant bar, each listed in `si
 figure. The layout signed off is the timing ECO's database without the antenna stage (variant `tall_e`, that is
 `make final-top TOP_VARIANT=tall TOP_ANTENNA=0`), since the antenna stage had not ended when the run had to
 start. The kit's extra DRC rules are left out of the top's runs, as a release run leaves them out over 10,000
-cells; on the previous layout six of their seven deck runs ended clean and one did not end in four hours.
+cells; on the previous layout five of their six deck runs ended clean and one had not ended after four hours.
 
 The RTL is frozen at commit 071b584: from then on an RTL change needs a reason from a report, a review finding or
 a failing test. One change has been made since, with its reason, in the specification's RTL change list: the
