@@ -313,7 +313,8 @@ diodes on the 204 nets in its first round. Its detailed routing went 6,290,
 ended when the sign-off run had to start, so the layout signed off in this
 round is the ECO database streamed without it: variant ``tall_e``, which is
 ``make final-top TOP_VARIANT=tall TOP_ANTENNA=0``. ``make final-top`` as
-committed runs the stage.
+committed runs the stage. At the end of the session, over two hours in, its
+first round was still routing: 43 violations after round 14.
 
 Sign-off run of the second pass (top-tall-signoff-2 and -3)
 -----------------------------------------------------------
