@@ -57,3 +57,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_fine_pass_cycles"
 max = 4877
+
+# outline fixed at RTL freeze: 5,223.84 x 1,364.58 um at 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7128400

@@ -22,3 +22,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.3]
+
+# outline fixed at RTL freeze: 874.56 x 933.66 um at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 816600
