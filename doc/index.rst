@@ -7,3 +7,5 @@ SIENA-ACQ
    plan
    interface
    design_review
+   integration
+   rx_adc

@@ -324,6 +324,12 @@ def main():
             derated = latest * float(derate.group(1)) / OCV_EARLY
             check(abs(derated - earliest) < 0.01, f"{corner}: the SDC's derate gives {derated:.3f} ns for {earliest}")
 
+    # the RF team's note states what the views carry
+    note = subprocess.run([sys.executable, str(HERE / "adc_note.py"), "--views", str(views), "--check"],
+                          capture_output=True, text=True)
+    (build / "adc_note.log").write_text(note.stdout + note.stderr)
+    check(note.returncode == 0, f"doc/rx_adc.rst does not match the views, see {build / 'adc_note.log'}")
+
     print(f"{len(failures)} failures")
     print("VIEWS FAIL" if failures else "VIEWS PASS")
     return 1 if failures else 0

@@ -1,0 +1,312 @@
+Chip integration
+================
+
+SIENA-ACQ (``siena_acq``) is a hard block of 5,223.84 x 1,489.32 um that sits
+between the RF front end to the south and the MAC and CPU subsystem to the
+north. Its digital ports face north, in about 180 um at the middle of the edge.
+The south edge carries only the receive ADC's analog inputs and its own supply,
+which feed the ADC macro inside the block and nothing else. The block uses
+every metal layer of the kit, so the chip routes nothing over it.
+
+Every figure below names the run that produced it. The top level as
+laid out is the variant ``tall_e`` (``make final-top TOP_VARIANT=tall
+TOP_ANTENNA=0``), and its full sign-off run ``top-tall-signoff-3`` ended
+SIGNOFF OPEN, so the block is **not signed off** (README, section Status). The
+slice's run ``slice-signoff-3`` passed. ``top-tall-handoff-1`` is the run of
+the ADC supply and IR reports in ``build/handoff/reports``.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - die
+     - 5,223.84 x 1,489.32 um (7,779,969 um2), core 5,208.48 x 1,474.20 um
+     - ``top-tall-signoff-3``
+   * - the RTL freeze's outline, for comparison
+     - 5,223.84 x 1,364.58 um; the block is 124.74 um taller because that
+       outline did not route (``signoff/pending``)
+     - run record *Top congestion*
+   * - placed cells, macros
+     - 28,152 cells of the top itself, 6 history SRAMs, 10 accumulator SRAMs,
+       4 slices, the ADC
+     - ``top-tall-signoff-3``
+
+The pins below are read from the database that ``top-tall-signoff-3`` signed
+off (``layout/final.def``). x is measured from the block's west edge. The
+north pins are 0.2 x 0.72 um and alternate between Metal2 and Metal4, and the
+hand-off LEF (``build/handoff/siena_acq/siena_acq.lef``) gives every
+rectangle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layer
+     - x (um)
+   * - ``reg_ack``, ``reg_addr[7:0]``, ``reg_rdata[31:0]``, ``reg_req``,
+       ``reg_wdata[31:0]``, ``reg_write``
+     - north
+     - Metal2, Metal4
+     - 2,522.30 to 2,604.58
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_mode``
+     - north
+     - Metal2, Metal4
+     - 2,605.82 to 2,616.10
+   * - ``clk``, ``rst_n``, ``trig_sof``
+     - north
+     - Metal2 (``rst_n`` Metal4)
+     - 2,616.86 to 2,619.46
+   * - ``res_data[63:0]``, ``res_ready``, ``res_valid``
+     - north
+     - Metal2, Metal4
+     - 2,620.22 to 2,692.42
+   * - ``scan_out[7:0]``
+     - north
+     - Metal2, Metal4
+     - 2,693.66 to 2,701.54
+   * - ``VDDA``
+     - south
+     - TopMetal2, 20 x 2 um
+     - 2,461.92 to 2,481.92
+   * - ``adc_vin_i_p``, ``adc_vin_i_n``, ``adc_vin_q_p``, ``adc_vin_q_n``
+     - south
+     - TopMetal1, 4 x 4 um each
+     - 2,584.98 to 2,639.14
+   * - ``VSSA``
+     - south
+     - TopMetal2, 20 x 2 um
+     - 2,741.92 to 2,761.92
+   * - ``VDD``, ``VSS``
+     - whole block
+     - TopMetal2 straps
+     - 7.68 to 5,216.16
+
+The ports and their behaviour are in the SIENA-ACQ interface document.
+
+Layers and keep-outs
+--------------------
+
+Signals use Metal2 to TopMetal1. The supply grid has Metal1 rails under the
+cells, Metal5 straps over the SRAMs and straps on TopMetal1 and TopMetal2.
+TopMetal2 is the kit's top metal, so no layer is free above the block.
+Sign-off's routing check found no signal net above TopMetal1 and no supply
+above TopMetal2 (``top-tall-signoff-3``), which routed this much wire:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - signal wire (um)
+   * - Metal2
+     - 614,699
+   * - Metal3
+     - 1,865,204
+   * - Metal4
+     - 457,047
+   * - Metal5
+     - 1,826,560
+   * - TopMetal1
+     - 91,559
+
+The ADC (``u_adc``) sits at x = 2,401.92 to 2,821.92 um and y = 7.56 to
+268.38 um, against the south edge. Inside the block nothing is placed within
+20 um of it and nothing is routed over it, and its views obstruct every
+layer. The chip needs no keep-out of its own beyond the block's outline. The
+analog inputs and the ADC supply are meant to run straight south to the RF
+front end, as the block's pins are placed for them.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are the block's TopMetal2 straps, which are its supply
+pins. They run east to west, 2.2 um wide, every 75.6 um for each net, and VDD
+and VSS alternate 37.8 um apart. The seven rows that cross the ADC are cut
+over it, so VDD has 19 rows in 22 pin shapes and VSS 20 rows in 24. The ADC's
+own supply enters at ``VDDA`` and ``VSSA`` on the south edge, and neither
+touches the core grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - static IR drop, VDD and VSS, top level
+     - 0.164% (1.97 mV) and 0.168% (2.02 mV), limit 1.5% a level
+     - ``top-tall-signoff-3``
+   * - static IR drop, VDD and VSS, slice
+     - 0.049% (0.59 mV) each
+     - ``slice-signoff-3``
+   * - both levels together
+     - VDD 0.214%, VSS 0.217%, limit 3%
+     - ``top-tall-handoff-1`` (run record *IR drop*)
+   * - ADC supply route
+     - one 20 um TopMetal2 strap a rail, no via, 1.1 mA/um against
+       16 mA/um, 0.114 mV at the ADC against 12 mV
+     - ``top-tall-handoff-1`` (run record *ADC supply route*)
+
+Note that sign-off holds every strap at its nominal voltage along its whole
+length (its ``ir`` check solves the grid with ideal supplies on the pin
+shapes). Since nothing lies above TopMetal2, the chip's grid has to come close
+to that. A strap fed only at its east and west ends is about 2,370 squares
+(34 ohm) long, and if each of the 19 VDD rows carried an even share of the
+116 mA below, the middle of the block would drop about 26 mV, against the
+top's 18 mV share. That estimate is ours and no chip-level analysis was run.
+The 12 mV of the ADC supply is counted from the block's south-edge pins, so
+the chip's route to ``VDDA`` and ``VSSA`` adds to the 0.114 mV above.
+
+Clock and timing model
+----------------------
+
+``clk`` at 99.84 MHz (10.016 ns) feeds one tree inside the block, which
+reaches the slices, the SRAMs, the ADC and the block's own registers. The
+chip sees it as one clock sink whose insertion delay is the mean arrival at
+the block's port registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - mean arrival at port registers (ns)
+     - port-register skew (ns)
+   * - slow (1.08 V, 125 C)
+     - 3.724
+     - 0.639
+   * - typical (1.2 V, 25 C)
+     - 2.391
+     - 0.551
+   * - fast (1.32 V, -40 C)
+     - 1.659
+     - 0.454
+
+These are ``top-tall-signoff-3``'s figures. The skew is over its 0.5 ns limit
+at the slow and typical corners, which ``signoff/pending`` lists. The chip's
+tree should reach ``clk`` that much earlier than its own registers, in the
+same way as the block feeds each slice's clock pin by the slice's own latency.
+
+The timing model is the block's hand-off Liberty at the slow, typical and
+fast corners (``siena_acq_slow.lib``, ``siena_acq_typ.lib`` and
+``siena_acq_fast.lib``), which ``make handoff`` writes into
+``build/handoff/siena_acq/`` from the routed and extracted layout in the
+functional mode, in the same way as the slices' own views that the top reads. The chip should time the block
+with those views rather than with the block's SDC. The block was built to
+budgets of 4.0 ns of input and output delay on the register port and
+``trig_sof``, 5.0 ns on the result port and 10 ns on the scan ports in shift
+mode, each counted from the clock as it reaches the block's port registers.
+``make check-handoff`` compares the views with the block's own timing, and
+neither the views nor that comparison were read for this page.
+
+The block's own timing is still open (``top-tall-signoff-3``). Setup misses
+by 3.941 ns at the slow corner on 71 endpoints, the worst of them inside the
+accumulator, and hold by 0.027 ns at the fast corner on accumulator SRAM
+inputs. The output ports meet setup and hold at every corner, by 2.427 ns and
+0.163 ns at the least. The ADC interface meets setup and hold at both corners
+in flat timing (``top-tall-own-2``, run record *Own checks*).
+
+Power
+-----
+
+Power comes from the bench's workload run (``test=workload``, 463.48 us of
+back-to-back frames) at the typical corner with the routed parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power (mW)
+     - run
+   * - whole block
+     - 165.2
+     - ``top-tall-signoff-3``
+   * - the four slices
+     - 4 x 20.7
+     - ``slice-signoff-3``
+   * - the ADC, on ``VDDA``
+     - 26.4 (22 mA at 1.2 V, the sign-off limits' fixed figure)
+     - ``top-tall-signoff-3``
+   * - the 16 SRAMs
+     - 14.7
+     - ``top-tall-signoff-3`` (``power/instances.tsv``)
+   * - the top's own cells
+     - 41.3, of which 17.5 in the clock tree
+     - ``top-tall-signoff-3``
+   * - leakage of the top's cells and SRAMs
+     - 0.014
+     - ``top-tall-signoff-3``
+
+``VDD`` therefore carries 138.8 mW, about 116 mA at 1.2 V. The activity
+comes from a simulation without cell delays, so glitch power is left out,
+and the ADC counts only with its stated figure, which makes these estimates.
+
+Reset and scan
+--------------
+
+``rst_n`` is asserted low and asynchronously. The block releases it through
+two-flop synchronizers of its own, at the top and in each slice, so the chip
+may release it without regard to ``clk``. The first register request or
+trigger is taken on the second rising edge after the first edge that sees
+``rst_n`` high (SIENA-ACQ interface, section Reset). With ``scan_mode`` at 1
+the synchronizers are bypassed, every flop follows ``rst_n`` directly, and
+``rst_n`` must be held high while a pattern shifts.
+
+Scan runs with ``scan_en`` and ``scan_mode`` both at 1 and a 40 ns shift
+clock (25 MHz) on ``clk``. ``scan_en`` is also the test enable of every clock
+gate. There are eight chains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - in
+     - through
+     - out
+     - flops
+   * - k = 0 to 7
+     - ``scan_in[k]``
+     - slice k div 2, its chains 2(k mod 2) and 2(k mod 2) + 1 (813 flops
+       each), then the top's flops in the k-th eighth of the strip, west to
+       east
+     - ``scan_out[k]``
+     - 2,088 to 2,089
+
+A full load therefore takes 2,089 shift cycles, 83.6 us at 40 ns. The chain
+lengths and a shift simulation of the routed netlists come from
+``top-tall-own-2`` (run record *Own checks*). Only shift was simulated. No
+capture pattern exists and none was run.
+
+What was run
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - result
+   * - ``slice-signoff-3``
+     - full sign-off of the slice
+     - SIGNOFF PASS
+   * - ``top-tall-signoff-3``
+     - full sign-off of the top (``tall_e``)
+     - SIGNOFF OPEN: DRC, LVS, IR, equivalence and the gate-level runs pass;
+       slack, clocks, electrical, antenna and mutants open
+   * - ``top-tall-own-2``
+     - scan shift, reset to known values, flat timing over both levels,
+       clock report
+     - scan and reset pass; flat timing fails as sign-off does, with the ADC
+       interface met
+   * - ``top-tall-handoff-1``
+     - ADC supply route and IR split reports
+     - both pass
+
+Not run: any chip-level analysis (timing with the hand-off views, IR with
+the chip's grid, electromigration of ``VDD`` and ``VSS`` under the chip's
+feed), a comparison of the hand-off views with the block's own ports in the
+chip, and scan capture. The ADC's views are our own and wait for the RF
+team's acceptance (see *Receive ADC views*).
