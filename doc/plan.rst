@@ -712,8 +712,62 @@ finding or a failing test, and is recorded with it.
 
 The run names are those of ``runs/runs.csv``. The top at 50% does not route,
 so the block is built as the variant ``tall`` (run record *Top congestion*).
-The strip is 3.5:1, not 5:1, because the accumulator stacks fix the north
-row's height and the history row fixes the length.
+
+The strip is 3.8:1 at 50% and 3.5:1 as built, against the 5:1 of the
+requirements. Both macro rows have fixed sizes, and only the main channel
+between them follows the utilization. The sizes below come from
+``flow/top/layout.tcl`` and ``flow/tcl/geometry.tcl`` with the masters' LEF
+sizes, and they agree with the floorplan log of ``tall`` (south row
+5,207.20 um, north row 5,204.22 um).
+
+.. list-table:: Outline of the top
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - dimension
+     - made of
+     - um
+   * - north row height
+     - one accumulator stack: five banks of 136.97 um, two 3.78 um gaps
+       between bank backs, two shared pin channels of two 40 um halos and a
+       40 um halo at each end (932.41 um), rounded up to whole rows
+     - 933.66
+   * - slice width
+     - 377,364 um² of cells at 52% plus the SRAM with its 20 um halo
+       (63,372 um²) over a core of 918.54 um, plus the margins
+     - 874.56
+   * - north row length
+     - four slices, two 20.16 um channels and the centre column (two banks
+       of 702.83 um, four 40 um halos, the 100 um vertical channel)
+     - 5,204.22
+   * - south row length
+     - six history banks of 784.48 um, four 10.08 um gaps and the ADC
+       (420 um) with its 20 um keep-out on each side
+     - 5,207.20
+   * - south row height
+     - a history bank (336.46 um) and its 3.78 um halo on the pin side (the
+       ADC with its keep-out is 280.82 um)
+     - 340.24
+   * - core width
+     - the longer row and two sites
+     - 5,208.48
+
+The slices are made as tall as the accumulator stacks so that the north row
+is one band, and at 52% that makes each 874.56 um wide. The north row then
+comes within 3 um of the south row, so the history banks with the ADC and
+the slices with the accumulator column set the same length.
+
+The two rows alone take 340.24 + 933.66 = 1,273.90 um of the core's height.
+A 5:1 die 5,223.84 um long would be 1,044.77 um tall, a core of 1,029.65 um, so
+the macro rows exceed it by 244 um before there is any main channel. Even
+with no channel at all the die would be 4.05:1. At 50% the channel is
+75.56 um (71.82 um rounded up to whole rows), which gives a die height of
+1,364.58 um and 3.8:1. The variant ``tall`` has 200.30 um (196.56 um
+rounded), 1,489.32 um and 3.5:1. To reach 5:1 the strip would have to be
+6,823 um long at the 50% height, 1,600 um more than either row needs, or
+the north row would have to be lower than 659 um (the 5:1 core less the
+history row and a channel of eight rows), which two stacks of five
+accumulator banks with their pin channels cannot be.
 
 Routing layers are Metal1 to Metal5 for signals inside a slice, with its grid
 on Metal5 and TopMetal1. The top routes signals up to TopMetal1 with its grid
@@ -727,8 +781,9 @@ north-centre pin, runs a trunk along each half and branches to the history
 banks, the slices' clock pins (their internal latency taken from their views)
 and the channel logic. The ADC's clock pin and the capture flops hang on one
 local branch, because the ADC's 0.9 ns minimum output delay at the fast corner
-leaves little room for skew. Each SRAM clock pin is balanced with its read
-data register row.
+leaves little room for skew. Each SRAM clock pin is fed ahead of the registers
+that drive its inputs, to cover the SRAM's hold time at the fast corner. The
+clock budget below gives the figures.
 
 Two modes are timed: functional (``scan_en`` = 0, ``scan_mode`` = 0,
 10.016 ns) and scan shift (both 1, 40 ns). Reset ``rst_n`` is asserted low and
@@ -750,6 +805,115 @@ the RTL drives low. A slice's four chains are cut west to east in equal
 lengths. Clock gates (``clock_gate`` around sg13g2_slgcp_1, test enable from
 ``scan_en``) stop the idle engines, the idle accumulator set's datapath, the
 rotator outside the fine phase and the history read rows outside replay.
+
+Clock budget
+~~~~~~~~~~~~
+
+The budget says where the tree must deliver the clock on the routed top. It
+is set at the slow corner in late arrivals of the rising edge, with the 5%
+derate and extracted wires, and M is the mean arrival at the top's own 3,702
+registers. ``scripts/clock_report.tcl`` holds the routed top to it and fails
+on any group outside it (``make check-clock``), and the figures in its budget
+are those of the table. On a routed layout the tree runs at about 0.45 of its
+slow delay at the fast corner (M is 1.742 ns against 3.910 ns on ``tall_e``),
+and the last column gives the budget at that scale. The script prints the
+fast corner, the slice's own tree and the ADC's branch without judging them,
+because flat timing judges every hold path and the ADC's interface, and the
+slice's sign-off run covers its tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 32 28 20
+
+   * - group
+     - sinks
+     - slow corner
+     - fast corner
+   * - top registers
+     - every flop of the top
+     - 3.2 to 4.0 ns, skew at most 0.3 ns
+     - 1.45 to 1.8 ns, skew 0.135 ns
+   * - input port registers
+     - flops that capture from an input pin
+     - at most 0.45 ns after M
+     - 0.2 ns
+   * - output port registers
+     - flops that launch to an output pin
+     - at most 0.45 ns before M
+     - 0.2 ns
+   * - SRAM clock pins
+     - ``A_CLK`` of the six history banks, ``A_CLK`` and ``B_CLK`` of the
+       ten accumulator banks
+     - 0.6 to 1.0 ns ahead of every flop that drives the address, data or
+       enables of the same port
+     - 0.27 to 0.45 ns
+   * - slice clock pins
+     - ``clk`` of the four slices
+     - pin arrival plus 1.548 ns within 0.3 ns of M
+     - pin arrival plus 0.708 ns within 0.135 ns of M
+
+The skew of the registers is set by the shortest paths between them. At the
+fast corner a scan flop (sg13g2_sdfrbp_1) drives Q 0.16 ns after its clock at
+a light load, and one gate adds about 0.04 ns, which is 0.19 ns after the 5%
+early derate. Its hold time there is about zero at the tree's edges, so with
+0.05 ns of uncertainty 0.14 ns is left for skew before hold repair has to add
+a delay cell. That is 0.3 ns at the slow corner. Paths with no gate at all
+(scan neighbours, copies of a word) stay within one leaf, where the skew is a
+few picoseconds. The low end of the window comes from the slices. Their own
+trees take 1.548 ns, and the top's tree has reached no slice pin before
+1.68 ns (slice 1, at the tree stage and on ``tall_e``), so top registers
+clocked before 3.2 ns would leave the slices late. The high end comes from
+the derates. Two registers whose clocks part near the root lose a tenth of
+the insertion to them (5% late against 5% early), and we accept at most
+0.4 ns of that, which gives 4.0 ns.
+
+The port budgets count from M, with a minimum delay of zero. At the fast
+corner on ``tall_e`` the shortest input path takes about 0.25 ns from the pin
+to its register (driver, input buffer and wire), and the shortest output path
+about 0.23 ns from the register's clock to the pin. Less 0.05 ns of hold
+uncertainty, an input register may trail M, or an output register lead it, by
+0.2 ns, which is 0.45 ns at the slow corner. In the other direction they have
+over 4 ns of setup room (10.016 - 0.3 - 4.0 ns, or 5.0 ns at the result port,
+against paths under 1 ns), so the register window bounds them there. Note
+that the sign-off command also holds every port register within 0.5 ns of
+the mean, either way, as its own bar.
+
+The SRAMs' fast view asks for about 0.38 ns of hold on data at the tree's
+edges (0.31 ns on address, 0.48 ns at the sharpest edges), and a register in
+front of the pins gets its data there about 0.16 ns after its clock. With
+0.05 ns of uncertainty that is 0.27 ns short, so each SRAM clock must lead the
+registers that drive its port by 0.27 ns at the fast corner, or 0.6 ns at
+slow. Otherwise every such input needs a delay cell, and nearly all of the 730
+hold misses that the flow's own extraction found after the ECO were SRAM
+inputs (run record *Top closure*).
+The lead comes out of the cycle into the SRAM, where the SRAM's setup at slow
+is about zero on the enables and -0.2 to -1.0 ns on address and data. The
+longest of these paths, the replay's read address and enables to the far
+accumulator banks and the capture's write controls to the outer history
+banks, cross at most 2,600 um. We cap the lead at 1.0 ns, which leaves them
+8.7 ns. The read side only gains, since the SRAM's output then starts earlier
+than the row that takes it (the history's read stage had 1.7 ns for wire and
+skew, section Broadcast pipeline).
+
+The view of a slice gives its own tree as 1.313 to 1.783 ns at the slow corner
+(0.602 to 0.813 ns at fast). The tree stage feeds each slice pin so that its
+arrival plus the mean of the two, 1.548 ns, meets M, and the budget holds it
+to the same figure. A slice's boundary paths run from register to register
+like the top's own, and its budgets split the 9.716 ns after uncertainty into
+6.0 ns outside and 3.7 ns inside, with 16 ps left over. A slice whose
+registers sit d away from M moves d from one side of that split to the other,
+so we hold d to the register skew, 0.3 ns, and the top keeps that much in hand
+on its wing and merge paths. The spread inside the slice is judged at its own
+level.
+
+On the routed ``tall_e`` 30 of the 33 groups are over (run record *Clock
+budget*). Its registers spread over 3.21 to 5.42 ns, and 280 of the 313 after
+4.2 ns are read rows of the history and the accumulator behind their clock
+gates. No SRAM clock pin is inside its lead. History bank 1 comes closest
+(0.53 to 0.77 ns), bank 4 leads by up to 1.41 ns, and the other 24 pins lead
+their registers by 0.36 ns at most or trail them. Slices 1 and 3 sit 0.66 and
+0.43 ns early. The tree stage does not aim at the SRAM lead yet, since it
+feeds each SRAM one level above its nearest register leaf.
 
 Power
 -----
