@@ -9,3 +9,4 @@ SIENA-ACQ
    design_review
    integration
    rx_adc
+   slice_budgets
