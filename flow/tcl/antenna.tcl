@@ -25,13 +25,26 @@ if {$violations == 0} {
   exit
 }
 
+proc route_violation_count {report} {
+  if {![file exists $report]} {
+    error "antenna: no router report $report"
+  }
+  set file [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+  return $count
+}
+
 # diodes, in up to two rounds
+# The detailed route of a round is cut short at ANTENNA_END_ITERATION. A round
+# that leaves router violations is dropped whole, with the stage's input
+# saved unchanged, since an open antenna is a smaller fault than a short.
 # A round routes only the nets that got a diode. Those routes can break the
 # rule elsewhere (13 of 117 nets on the top after one round).
 remove_fillers
 set end_iteration 64
-if {[info exists ::env(ROUTE_END_ITERATION)]} {
-  set end_iteration $::env(ROUTE_END_ITERATION)
+if {[info exists ::env(ANTENNA_END_ITERATION)]} {
+  set end_iteration $::env(ANTENNA_END_ITERATION)
 }
 for {set round 1} {$round <= 2 && $violations > 0} {incr round} {
   set before {}
@@ -65,12 +78,25 @@ for {set round 1} {$round <= 2 && $violations > 0} {incr round} {
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_antenna_congestion.rpt
 
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_antenna_drc.rpt -droute_end_iter $end_iteration -verbose 1
+  set drc_report $::env(REPORTS_DIR)/5_4_antenna_drc.rpt
+  detailed_route -output_drc $drc_report -droute_end_iter $end_iteration -verbose 1
+  set route_violations [route_violation_count $drc_report]
+  if {$route_violations > 0} {
+    if {$round == 1} {
+      puts "antenna: round 1 ended with $route_violations router violations, so $stage is kept as it was"
+      file copy -force $::env(RESULTS_DIR)/$stage.odb $::env(RESULTS_DIR)/5_4_antenna.odb
+      file copy -force $::env(SDC_FILE) $::env(RESULTS_DIR)/5_4_antenna.sdc
+    } else {
+      puts "antenna: round $round ended with $route_violations router violations, so round [expr {$round - 1}] is kept"
+    }
+    exit
+  }
   set violations [check_antennas -report_file $::env(REPORTS_DIR)/5_4_antenna.rpt]
   puts "antenna: $violations nets over the ratio after round $round"
-}
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-save_stage 5_4_antenna
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  save_stage 5_4_antenna
+  remove_fillers
+}

@@ -1,6 +1,7 @@
 # Clock tree, constraints read again with propagated clocks, then repair
 
 source flow/tcl/open.tcl
+set ::env(SIGNOFF_MODE) func
 open_stage 3_place
 set_thread_count $::env(NUM_CORES)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -318,15 +319,11 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
-# setup, then hold at the fast corner
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "unbuffer,sizeup,swap,buffer"
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
+# slew and setup in func, then hold in both modes
+repair_in_modes $::env(SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
 detailed_placement
 check_placement -verbose
 global_connect
 
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+report_modes
 save_stage 4_cts

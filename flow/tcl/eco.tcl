@@ -9,6 +9,7 @@
 
 source flow/tcl/open.tcl
 set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) func
 open_stage 5_route
 set_thread_count $::env(NUM_CORES)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -29,16 +30,23 @@ if {[info exists ::env(ECO_HOLD_MARGIN)]} {
 
 proc timing_figures {label} {
   puts "eco: $label"
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
+  report_modes
+}
+
+# worst hold slack over func and shift
+proc worst_hold {} {
+  set scan_ports [get_ports {scan_en scan_mode}]
+  set_case_analysis 1 $scan_ports
+  set shift [sta::worst_slack_cmd min]
+  set_case_analysis 0 $scan_ports
+  return [expr {min($shift, [sta::worst_slack_cmd min])}]
 }
 
 read_spef $::env(RESULTS_DIR)/5_route.spef
 timing_figures "routed, extracted"
 report_check_types -max_slew -max_capacitance -violators
 set setup_miss [expr {[sta::worst_slack_cmd max] < $::env(SETUP_SLACK_MARGIN)}]
-set hold_miss [expr {[sta::worst_slack_cmd min] < $hold_margin}]
+set hold_miss [expr {[worst_hold] < $hold_margin}]
 set electrical_miss [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
 if {!$setup_miss && !$hold_miss && !$electrical_miss} {
   puts "eco: nothing to repair"
@@ -54,13 +62,10 @@ foreach inst [[design_block] getInsts] {
 
 remove_fillers
 global_route -start_incremental
-if {$electrical_miss} {
-  repair_design -slew_margin 20 -cap_margin 20
-}
-if {$setup_miss} {
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "unbuffer,sizeup,swap,buffer"
-}
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+# The nets that the repairs create have no parasitics until they are routed
+# (EST-0027), so hold is repaired without leave to break setup.
+repair_in_modes $::env(SETUP_SLACK_MARGIN) $hold_margin
+remove_unplaceable_buffers $before
 
 # Only new and resized cells move: the others are locked around legalization.
 set locked {}
@@ -73,7 +78,7 @@ foreach inst [[design_block] getInsts] {
   }
 }
 set_placement_padding -global -left 1 -right 1
-detailed_placement
+detailed_placement -max_displacement {600 600}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -2,6 +2,7 @@
 
 source flow/tcl/open.tcl
 set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) func
 open_stage 4_cts
 set_thread_count $::env(NUM_CORES)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -38,12 +39,26 @@ report_worst_slack -min
 # ROUTE_REPAIR=0 skips it where the incremental reroute of a congested level
 # would take longer than the repair is worth.
 if {![info exists ::env(ROUTE_REPAIR)] || $::env(ROUTE_REPAIR)} {
+  set known [instance_names]
   repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "unbuffer,sizeup,swap,buffer"
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
+  remove_unplaceable_buffers $known
   global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_grt_repair.rpt
+  detailed_placement -max_displacement {600 600}
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/5_1_grt_repair_design.rpt
+  estimate_parasitics -global_routing
+
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "unbuffer,sizeup,swap,buffer"
+  # A level with an ECO on its routed database may leave hold to it
+  # (ROUTE_HOLD_REPAIR=0), where the parasitics are extracted.
+  if {![info exists ::env(ROUTE_HOLD_REPAIR)] || $::env(ROUTE_HOLD_REPAIR)} {
+    repair_hold $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
+  }
+  remove_unplaceable_buffers $known
+  global_route -start_incremental
+  detailed_placement -max_displacement {600 600}
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/5_1_grt_repair.rpt
+  estimate_parasitics -global_routing
+  report_modes
 }
 
 # antennas

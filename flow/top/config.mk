@@ -48,10 +48,10 @@ export MAX_ROUTING_LAYER = TopMetal1
 export PLACE_DENSITY = 0.60
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
-# The ECO on the routed top (flow/tcl/eco.tcl) repairs hold to the same margin,
-# which the slice's sign-off run showed is about what sign-off's own
-# extraction and derates take back (0.10 in the flow, +0.06 at sign-off).
-export ECO_HOLD_MARGIN = 0.1
+# The ECO on the routed top (flow/tcl/eco.tcl) repairs hold to 0.05 ns. On
+# the same layout the flow's view read hold 0.03 to 0.09 ns worse than
+# sign-off's (tall_e: -0.06 against -0.027 ns), so the margin is kept small.
+export ECO_HOLD_MARGIN = 0.05
 
 # clock tree
 # The Liberty's fanout limit of 8 holds on clock nets, so leaves take eight
@@ -82,16 +82,20 @@ export ROUTE_ADJUSTMENTS = Metal2 0.3 Metal3-Metal4 0.15 Metal5-TopMetal1 0
 ifeq ($(FLOW_VARIANT),tall)
 export CORE_UTILIZATION_TARGET = 26
 export PLACE_DENSITY = 0.65
-# Hold repair on global-route parasitics found 812 endpoints down to -2.3 ns
-# and had made no move after 20 minutes, twice. Timing is repaired on the
-# clock tree's placement estimate only, and what routing costs is left to an
-# ECO on the routed database.
-export ROUTE_REPAIR = 0
+# Slew, capacitance and setup are repaired on global-route parasitics, in the
+# functional mode as sign-off times it (flow/tcl/global_route.tcl). Hold is
+# left to the ECO on the routed database. Repaired here with leave to break
+# setup, hold took setup from -0.11 to -2.45 ns (run top-tall-grt-17); without
+# it, hold went from -2.23 to -1.52 ns, but legalization moved cells up to
+# 155 um and setup fell from 0 to -1.57 ns after rerouting (top-tall-grt-19).
+export ROUTE_HOLD_REPAIR = 0
 # The detailed-route stage's late antenna round (346 nets) went from 23,911 to
 # 333 router violations in 11 rounds of up to 20 minutes and was stopped, so
 # the stage ends after its first pass (0 violations at round 16). Diodes are
 # put in at global routing instead, where the incremental reroute had not
 # ended after 35 minutes while the global route still overflowed; it has none
-# now. The ECO skips its antenna round with the detailed-route stage's.
+# now. The ECO skips its antenna round with the detailed-route stage's, and
+# the antenna stage's detailed route stops at 16 rounds.
 export ROUTE_END_ITERATION = 30
+export ANTENNA_END_ITERATION = 16
 endif
