@@ -40,9 +40,9 @@ check-views:
 CHECK_STAGE ?= 6_final
 PLACED = build/checks/flat/placed
 
-.PHONY: own-checks check-scan check-reset check-flat check-flat-placed check-clock check-ir check-adc-supply
+.PHONY: own-checks check-scan check-reset check-flat check-flat-placed check-budgets check-clock check-ir check-adc-supply
 
-own-checks: check-scan check-reset check-flat check-clock check-ir check-adc-supply
+own-checks: check-scan check-reset check-flat check-budgets check-clock check-ir check-adc-supply
 
 check-scan:
 	$(PYTHON) scripts/scan_shift.py --slice $(SLICE_RESULTS)/$(CHECK_STAGE).odb --top $(TOP_RESULTS)/$(CHECK_STAGE).odb
@@ -64,22 +64,34 @@ check-flat-placed:
 	  FLAT_TOP_SPEF=$(PLACED)/siena_acq.spef FLAT_SLICE_SPEF=$(PLACED)/siena_slice.spef \
 	  sta -exit -no_splash scripts/flat_timing.tcl
 
+# the slice's port budgets against the flat sessions of check-flat
+check-budgets:
+	sta -exit -no_splash scripts/slice_budgets.tcl
+
 check-clock:
 	CLOCK_STAGE=$(CHECK_STAGE) CLOCK_TOP_DB=$(TOP_RESULTS)/$(CHECK_STAGE).odb \
 	  CLOCK_SLICE_SPEF=build/signoff/siena_slice/parasitics/CORNER.spef CLOCK_TOP_SPEF=build/signoff/siena_acq/parasitics/CORNER.spef \
 	  openroad -exit -no_init -no_splash scripts/clock_report.tcl
 
 check-ir:
-	$(PYTHON) scripts/ir_split.py
+	$(PYTHON) scripts/ir_split.py --report build/handoff/reports/ir_drop.rpt
 
 check-adc-supply:
-	$(PYTHON) scripts/adc_supply.py --odb $(TOP_RESULTS)/$(CHECK_STAGE).odb
+	$(PYTHON) scripts/adc_supply.py --odb $(TOP_RESULTS)/$(CHECK_STAGE).odb --report build/handoff/reports/adc_supply.rpt
 
 # full rebuild and sign-off of both levels from a clean checkout, outside CI
 .PHONY: signoff
+# The slice's sign-off run goes on beside the top's layout, which needs only
+# the slice's views.
+.PHONY: signoff-slice layout-top-signoff
 signoff:
 	$(MAKE) final-slice abstract-slice
-	signoff run signoff/siena_slice.toml -j 8 --record
-	$(MAKE) TOP_VARIANT=tall final-top
+	$(MAKE) -j 2 signoff-slice layout-top-signoff
 	signoff run signoff/siena_acq.toml -D variant=tall -j 8 --out build/signoff/siena_acq --record
-	$(MAKE) TOP_VARIANT=tall own-checks
+	$(MAKE) -k TOP_VARIANT=tall own-checks
+
+signoff-slice:
+	signoff run signoff/siena_slice.toml -j 6 --record
+
+layout-top-signoff:
+	$(MAKE) TOP_VARIANT=tall final-top
