@@ -68,3 +68,12 @@ top-tall-eco-2,top,5_3_eco,0.70,,-1.26,0,0,,"ECO on top-tall-drt-5: 86 buffers i
 top-tall-signoff-2,top,signoff,-3.941,-49.07,-0.027,0,0,511176,"signoff run in full on tall_e (ECO database without the antenna stage, extra DRC rules left out), 24 min: FAIL only on the stale pending rows of equiv, rtl, routing, ir and drc"
 top-tall-signoff-3,top,signoff,-3.941,-49.07,-0.027,0,0,511176,"the same run after removing those rows: SIGNOFF OPEN, 25 passed; open slack (setup 71 endpoints through the ECO's hold buffers, hold 5 SRAM inputs by 27 ps), clocks (7 pins at 1012 ps, port skew 0.639 ns), electrical (85/73 pins), antenna (204 nets), mutants (25 of 30); DRC, LVS, IR 0.164%/0.168%, equiv, rtl, gatesim pass"
 top-tall-own-2,top,own checks,-3.941,,-0.027,,,,"make own-checks pieces on tall_e: scan shift PASS, reset X PASS, flat timing FAIL (equal to sign-off), ADC interface met both corners, clock report PASS (top skew 2.213 ns slow), ADC supply PASS 0.11 mV, IR split PASS (VDD 0.214%, VSS 0.217% over both levels)"
+top-u50-place-1,top,3_place,0.027,0.000,-0.668,,,415349,"variant u50 (fourth attempt): 50% starting, PLACE_DENSITY 0.60, main channel 71.82 um, die 5223.84 x 1364.58 um, 63.1% placed; 841 nets across x = 1700 um against 160 Metal3 and 189 Metal5 channel tracks and 563 Metal5 tracks over history bank 2"
+top-u50-cts-1,top,4_cts,,,,,,,"variant u50: hold repair inserted 2151 buffers and detailed placement failed on 9 instances (DPL-0036), as top-base-cts-1; no database"
+top-u50-grt-1,top,5_1_grt,,,,64384,,,"variant u50p: the flow's global route (30 rounds, Metal5 and TopMetal1 at 0, clocks on Metal4 to TopMetal1) on u50's placed database without a clock tree: Metal2 13473, Metal3 31300, Metal4 3472, Metal5 14261, TopMetal1 1878; 8540272 um, 39 min; 20139 of the listed 28106 over the slices at zero capacity; slack not comparable; antenna round stopped after 40 min"
+top-u29-place-1,top,3_place,0.404,0.000,-0.680,,,411470,"variant u29: 29% starting (first sizing, die margins counted), main channel 170.10 um, die 5223.84 x 1462.86 um, 36.5% placed; 863 nets across x = 1700 um against 782 channel tracks"
+top-u29-cts-1,top,4_cts,-1.23,-253.55,0.01,,,,"variant u29: 15 hold buffers (RSZ-0064); setup misses on scan_en paths only, +0.29 ns with scan_en at 0 (placement parasitics)"
+top-u29-grt-1,top,5_1_grt,-6.75,,-0.41,130,,,"variant u29, 30 rounds: Metal2 4, Metal3 26, Metal4 10, Metal5 90, all at x = 1250 to 2000 um under slice 1's east end; 6233551 um, 7 min; slack right after global routing; antenna round stopped after 31 min, no database"
+top-u27-place-1,top,3_place,0.015,0.000,-0.676,,,409403,"variant u27: 27% starting (channel sized for 863 crossing nets), main channel 189.00 um, die 5223.84 x 1481.76 um, 33.7% placed; 839 nets across x = 1700 um against 865 channel tracks"
+top-u27-cts-1,top,4_cts,-0.66,-27.14,0.10,,,,"variant u27: 1443 hold buffers (502 in tall); setup misses on scan_en paths only, +0.13 ns with scan_en at 0 (placement parasitics)"
+top-u27-grt-1,top,5_1_grt,0.28,0.00,-1.44,0,,,"variant u27, 30 rounds: no overflow, 5314788 um, 2.6 min; 292 jumpers and 194 diodes, no antenna violation left; with scan_en at 0 +0.28 ns setup and -1.44 ns hold (tall +0.18 and -1.85); hold TNS -139.5 ns against tall's -113.5 ns"
