@@ -806,6 +806,17 @@ lengths. Clock gates (``clock_gate`` around sg13g2_slgcp_1, test enable from
 ``scan_en``) stop the idle engines, the idle accumulator set's datapath, the
 rotator outside the fine phase and the history read rows outside replay.
 
+In shift, ``scan_en`` has to reach every scan flop and clock gate of the top
+(3,702 flops and 10 gates) and the four slices' pins within one shift period.
+The SDC gives the outside 10 ns of the 40 ns, so the tree and the flops' setup
+share 30 ns. A buffer tree with the Liberty's fanout of 8 reaches 4,096 sinks in
+four levels, about 0.3 ns each at the slow corner, and its longest branch runs
+half the strip (2.6 mm), about 2 ns more in wire, so the tree needs some 3 ns of
+the 30. It is built by the placement stage's ``repair_design``, which sees
+``scan_en`` free. The later stages repair in func, where ``scan_en`` is held at
+0 and its paths are not timed, so they neither repair it at the func period
+nor take the tree apart. The shift mode of the sign-off run times it at 40 ns.
+
 Clock budget
 ~~~~~~~~~~~~
 

@@ -77,3 +77,11 @@ top-u29-grt-1,top,5_1_grt,-6.75,,-0.41,130,,,"variant u29, 30 rounds: Metal2 4, 
 top-u27-place-1,top,3_place,0.015,0.000,-0.676,,,409403,"variant u27: 27% starting (channel sized for 863 crossing nets), main channel 189.00 um, die 5223.84 x 1481.76 um, 33.7% placed; 839 nets across x = 1700 um against 865 channel tracks"
 top-u27-cts-1,top,4_cts,-0.66,-27.14,0.10,,,,"variant u27: 1443 hold buffers (502 in tall); setup misses on scan_en paths only, +0.13 ns with scan_en at 0 (placement parasitics)"
 top-u27-grt-1,top,5_1_grt,0.28,0.00,-1.44,0,,,"variant u27, 30 rounds: no overflow, 5314788 um, 2.6 min; 292 jumpers and 194 diodes, no antenna violation left; with scan_en at 0 +0.28 ns setup and -1.44 ns hold (tall +0.18 and -1.85); hold TNS -139.5 ns against tall's -113.5 ns"
+top-tall-view-1,top,probe,,,-0.027,,,,"tall_e 6_final in the flow's session set-up (func): fast corner alone with sign-off's SPEF -0.03 ns hold, slow and fast loaded -0.03 ns at the fast scene, flow's extraction -0.06 ns (func and scan_en free); the flow's SPEF equals sign-off's on all 27,722 nets; the -1.26 ns of top-tall-eco-2 not reproduced"
+top-tall-grt-17,top,5_1_grt,-2.45,-10.24,-0.60,0,,,"variant tall_g on tall's 4_cts: repair on global-route parasitics in func, hold with leave to break setup: before repair -0.11 / -2.11 ns; 86 buffers; 13 wire buffers over the slices unplaceable (DPL-0036, also at 600 um reach) and taken out; incremental route needed -allow_congestion (GRT-0116); stopped after the hold repair"
+top-tall-cts-6,top,4_cts,0.92,0.00,0.10,,,,"experiment tall_c, not kept: clock gates fed from higher up the tree (history rows 0.19 to 0.39 ns late brought to within 0.03 ns) and every SRAM clock pin 0.8 ns ahead of its input registers; 967 hold buffers"
+top-tall-grt-18,top,5_1_grt,-0.82,,-2.16,0,,,"tall_c before repair (stopped there): hold -2.16 against -2.11 ns without the clock changes"
+top-tall-cts-7,top,4_cts,0.14,0.00,0.10,,,,"experiment tall_c2, not kept: gates fed higher, only the accumulator write port (B_CLK) led by 0.8 ns; 1281 hold buffers"
+top-tall-cts-8,top,4_cts,0.14,0.00,0.10,,,,"experiment tall_c3, not kept: as tall_c2 with hold repaired with scan_en free; 1282 hold buffers, so the rise comes from the clock changes"
+top-tall-cts-9,top,4_cts,0.19,0.00,0.10,,,,"variant tall_d, the committed tree stage: setup in func (+0.19 ns against +0.03 with scan_en free), hold with scan_en free, 502 hold buffers; shift hold +0.10 ns"
+top-tall-grt-19,top,5_1_grt,-1.57,-26.24,-1.43,0,,,"variant tall_d: repair_design 56 buffers, 17 resized, 5 over the slices taken out, no setup miss; hold repair keeping setup -2.23 to -1.52 ns, then legalization (up to 155 um) and reroute took setup to -1.57 ns; hold left to the ECO in the committed flow"

@@ -378,3 +378,81 @@ The extra DRC rules were run once on the first ECO layout (``tall_eco2``,
 extra2, extra3 and extra5 ended with 0 errors in 9 to 33 minutes, extra0 with
 0 errors after 144 minutes, and extra4 was still running after four hours when
 the session ended.
+
+Third pass: repairs in the signed-off modes, hold left to the ECO
+-----------------------------------------------------------------
+
+The second pass left setup at -3.941 ns behind the ECO's hold buffers, and a
+fresh extraction in the flow's view had shown 730 hold misses down to
+-1.26 ns where sign-off found 5. We traced that difference first, on
+``tall_e``'s ``6_final`` with the flow's own session set-up (``open.tcl``),
+func mode, worst hold at the fast corner:
+
+=====================================================  ===============
+session                                                worst hold
+=====================================================  ===============
+fast corner alone, sign-off's SPEF                     -0.03 ns
+slow and fast loaded, sign-off's SPEF (fast scene)     -0.03 ns
+slow and fast loaded, flow's extraction, func          -0.06 ns
+slow and fast loaded, flow's extraction, scan_en free  -0.06 ns
+sign-off (top-tall-signoff-3)                          -0.027 ns
+=====================================================  ===============
+
+The flow's extraction (``extract.tcl``) gives the same SPEF as sign-off's (the
+same rules file and cut resistances, and the same total capacitance on all
+27,722 nets; the files differ only in the hierarchy divider),
+and its view agrees with sign-off's within 0.03 ns. The -1.26 ns of
+top-tall-eco-2 was not reproduced on the database as streamed, so the repairs
+aim at the same numbers as sign-off. What does differ is the mode: the flow
+read the SDC with no mode and left ``scan_en`` free, so it repaired shift
+paths for setup at 10.016 ns.
+
+Changes, all in the committed flow (commit 2adf5d8):
+
+- Every repairing stage reads the SDC in func mode (``SIGNOFF_MODE=func``)
+  and repairs slew, capacitance and setup there. Hold is repaired with
+  ``scan_en`` free, which times the func and shift paths together, since hold
+  does not depend on the period (``repair_in_modes`` in ``open.tcl``). At the
+  tree stage the top's func setup went from +0.03 to +0.19 ns with the same
+  502 hold buffers (top-tall-cts-9).
+- The top repairs slew, capacitance and setup again on global-route
+  parasitics (top-tall-grt-19: 56 buffers, 17 cells resized, no setup miss
+  left). Hold is left to the ECO (below).
+- Buffers that ``repair_design`` puts over a slice, more than 400 um from any
+  row, cannot be legalized (DPL-0036 on 13 wire buffers, top-tall-grt-17).
+  They are taken out again by name before legalization, which is given
+  600 um of reach. The incremental global route after repair may end with
+  congestion, which the full route's extra rounds then clear, so it runs with
+  ``-allow_congestion``.
+- The ECO repairs hold without leave to break setup, to a margin of 0.05 ns.
+  The nets it makes still have no parasitics until they are routed (EST-0027),
+  so its view of setup is optimistic by their wire.
+- The antenna stage stops its detailed route at 16 rounds. A round that ends
+  with router violations is dropped whole, and the last clean database (the
+  ECO's, if no round was clean) is kept, since an open antenna is a smaller
+  fault than a short. ``make signoff`` then builds the layout that it signs
+  off within the session.
+
+Hold repair at global routing was tried both ways and not kept:
+
+========================================  ================  ================
+run                                       setup (func)      hold (func)
+========================================  ================  ================
+top-tall-grt-17, before repair            -0.11 ns          -2.11 ns
+top-tall-grt-17, hold with leave to       -2.45 ns          -0.60 ns
+break setup
+top-tall-grt-19, before repair            -0.12 ns          -2.23 ns
+top-tall-grt-19, hold keeping setup       -1.57 ns          -1.43 ns
+========================================  ================  ================
+
+In top-tall-grt-19 the repair itself kept setup, but legalization moved cells
+by up to 155 um and the incremental reroute then cost 1.57 ns.
+
+Two clock-tree changes were tried at the tree stage and not kept
+(top-tall-cts-6 to -8). Feeding each clock gate from higher up the tree
+brought the history read rows from 0.19 to 0.39 ns after the free registers to
+within 0.03 ns of them, and clocking the accumulator banks' write port 0.8 ns
+ahead of its registers met the lead of the clock budget at the tree stage.
+But hold repair then needed 1,281 hold buffers against 502, and at global
+routing hold read -2.16 ns against -2.11 ns without them (top-tall-grt-18),
+so the skew that routing adds was not reduced.
