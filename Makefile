@@ -17,6 +17,7 @@ model:
 	$(MAKE) -C model/murphi
 
 include flow/flow.mk
+include flow/handoff.mk
 
 # CI: function at both levels, mutants, the slice through global placement and
 # the early constraint runs; see the README

@@ -42,7 +42,9 @@ proc worst_hold {} {
   return [expr {min($shift, [sta::worst_slack_cmd min])}]
 }
 
-read_spef $::env(RESULTS_DIR)/5_route.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_route_$corner.spef
+}
 timing_figures "routed, extracted"
 report_check_types -max_slew -max_capacitance -violators
 set setup_miss [expr {[sta::worst_slack_cmd max] < $::env(SETUP_SLACK_MARGIN)}]
@@ -132,4 +134,4 @@ save_stage 5_3_eco
 # figures after the ECO, from a fresh extraction (after the save, see above)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-timing_figures "after the ECO, extracted"
+timing_figures "after the ECO, extracted (capacitance not scaled by corner)"
