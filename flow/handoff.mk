@@ -19,11 +19,11 @@ orfs_value = $(shell $(1) print-$(2) | sed -n 's/^$(2): //p')
 HANDOFF_INNER_siena_slice =
 HANDOFF_INNER_siena_acq = $(SLICE_ORFS)
 
-handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .spef $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_MODES:%=_%.sdc))
+handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .spef $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_MODES:%=_%.sdc))
 
 # netlists and parasitics that each level's Liberty is timed on, and its outline
-HANDOFF_TIMING_INPUTS_siena_slice = $(addprefix $(HANDOFF)/siena_slice/siena_slice,.v .spef .lef)
-HANDOFF_TIMING_INPUTS_siena_acq = $(HANDOFF_TIMING_INPUTS_siena_slice) $(addprefix $(HANDOFF)/siena_acq/siena_acq,.v .spef .lef)
+HANDOFF_TIMING_INPUTS_siena_slice = $(addprefix $(HANDOFF)/siena_slice/siena_slice,.v .spef .lef $(HANDOFF_CORNERS:%=_%.spef))
+HANDOFF_TIMING_INPUTS_siena_acq = $(HANDOFF_TIMING_INPUTS_siena_slice) $(addprefix $(HANDOFF)/siena_acq/siena_acq,.v .spef .lef $(HANDOFF_CORNERS:%=_%.spef))
 upper = $(subst slow,SLOW,$(subst typ,TYP,$(subst fast,FAST,$(1))))
 
 .PHONY: handoff check-handoff
@@ -38,7 +38,7 @@ $$(HANDOFF)/$(1)/$(1).gds: $$(HANDOFF_LAYOUT_$(1)).gds
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-$$(HANDOFF)/$(1)/$(1).spef $$(HANDOFF)/$(1)/$(1).v $$(HANDOFF)/$(1)/$(1).lef &: $$(HANDOFF_LAYOUT_$(1)).odb flow/tcl/handoff_layout.tcl
+$$(HANDOFF)/$(1)/$(1).spef $$(HANDOFF_CORNERS:%=$$(HANDOFF)/$(1)/$(1)_%.spef) $$(HANDOFF)/$(1)/$(1).v $$(HANDOFF)/$(1)/$(1).lef &: $$(HANDOFF_LAYOUT_$(1)).odb flow/tcl/handoff_layout.tcl
 	mkdir -p $$(@D) $$(HANDOFF)/logs
 	$$(call stage,$$($(1)_HANDOFF),flow/tcl/handoff_layout.tcl,$(1)_layout)
 

@@ -44,13 +44,16 @@ How the views are made
 ----------------------
 
 The platform's extraction rules (``rcx_patterns.rules``, the same file as the
-kit's OpenRCX rules) hold one corner, so each level has one SPEF, and every
-timing corner of the hand-off reads it. Note that the sign-off command does
-not use the file as it is. It writes one SPEF for each corner from a single
-extraction with its own cut resistances, and scales the capacitance by 1.12 at
-the slow corner and 0.88 at the fast one (``*C_UNIT`` in its files). Our
-nominal SPEF gives the top a functional setup WNS of -3.000 ns at the slow
-corner, against -3.941 ns in sign-off (run top-tall-signoff-3).
+kit's OpenRCX rules) hold one corner. The sign-off command scales the
+capacitance of its single extraction by 1.12 at the slow corner and 0.88 at
+the fast one (``*C_UNIT`` in its files), and the hand-off does the same: each
+level has its nominal SPEF and one copy per corner (``_slow``, ``_typ``,
+``_fast``) with the scaled ``C_UNIT``, and each corner's Liberty and port
+check read that corner's copy. In the first version of these scripts every
+corner read the nominal file, which gave the top a functional setup WNS of
+-3.000 ns at the slow corner against -3.941 ns in sign-off (run
+top-tall-signoff-3). After the change ``make handoff`` and ``make
+check-handoff`` were run again on ``tall_e`` and passed (28 lines).
 
 Both Liberty models are written from the hand-off netlist and SPEF. The top
 is timed flat, with each slice instance through the slice's netlist and SPEF
@@ -265,8 +268,7 @@ Not checked
 The typical Liberty files are written but compared with nothing, and the
 models' clock-tree latency arcs (``min_clock_tree_path``,
 ``max_clock_tree_path``) are read but not compared with the tree. The models
-have no ``pg_pin`` groups. The SPEF is the nominal extraction at every corner,
-not the sign-off command's scaled corners. No chip-level route was tried
+have no ``pg_pin`` groups. No chip-level route was tried
 against the abstracts, and the abstracts were not run through DRC. The top's
 default ``TOP_VARIANT`` in the flow is ``base``, so the views of the layout
 signed off today need ``TOP_VARIANT=tall_e``.

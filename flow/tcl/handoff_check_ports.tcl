@@ -17,10 +17,10 @@ if {$role eq "flat"} {
   }
   read_verilog $views/$level/$level.v
   link_design $level
-  read_spef $views/$level/$level.spef
+  read_spef $views/$level/${level}_$corner.spef
   set slices [get_cells -quiet -filter "ref_name == siena_slice" *]
   foreach slice $slices {
-    read_spef -path [get_full_name $slice] $views/siena_slice/siena_slice.spef
+    read_spef -path [get_full_name $slice] $views/siena_slice/siena_slice_$corner.spef
   }
   puts $table "instances\t[llength [get_cells -hierarchical *]]\t[llength $slices]"
 

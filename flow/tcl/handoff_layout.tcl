@@ -6,10 +6,23 @@ set out $::env(HANDOFF_DIR)/$name
 read_db $::env(RESULTS_DIR)/6_final.odb
 
 # parasitics
-# The kit's extraction rules hold a single corner, so every timing corner reads this one file.
+# The kit's extraction rules hold a single corner. As sign-off does, each
+# timing corner gets a copy with its capacitance scaled through C_UNIT: 1.12
+# at slow, 1.0 at typical and 0.88 at fast.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $out/$name.spef
+set file [open $out/$name.spef]
+set text [read $file]
+close $file
+foreach {corner scale} {slow 1.12 typ 1.0 fast 0.88} {
+  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
+    error "no C_UNIT line in $out/$name.spef"
+  }
+  set file [open $out/${name}_$corner.spef w]
+  puts -nonewline $file $scaled
+  close $file
+}
 
 # netlist, without supply pins or fillers
 write_verilog -remove_cells $::env(FILL_CELLS) $out/$name.v

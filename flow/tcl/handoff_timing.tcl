@@ -22,9 +22,9 @@ if {$cell eq "siena_acq"} {
 }
 read_verilog $views/$cell/$cell.v
 link_design $cell
-read_spef $views/$cell/$cell.spef
+read_spef $views/$cell/${cell}_$corner.spef
 foreach slice [get_cells -quiet -filter "ref_name == siena_slice" *] {
-  read_spef -path [get_full_name $slice] $views/siena_slice/siena_slice.spef
+  read_spef -path [get_full_name $slice] $views/siena_slice/siena_slice_$corner.spef
 }
 
 # The model is written without input drivers or output loads. A driver on the
