@@ -49,3 +49,9 @@ puts "antenna: $count diodes at the slice pins"
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 global_connect
+
+# Congestion rounds
+# With 1,796 hold buffers from the tree stage, thirty rounds left 50 of
+# overflow on Metal3 and Metal5 under slice 1's east end, and the antenna
+# repair's incremental reroute then ran for over 25 minutes without ending.
+set ::env(ROUTE_CONGESTION_ITERATIONS) 60
