@@ -199,8 +199,9 @@ with those views rather than with the block's SDC. The block was built to
 budgets of 4.0 ns of input and output delay on the register port and
 ``trig_sof``, 5.0 ns on the result port and 10 ns on the scan ports in shift
 mode, each counted from the clock as it reaches the block's port registers.
-``make check-handoff`` compares the views with the block's own timing, and
-neither the views nor that comparison were read for this page.
+``make check-handoff`` compares the views with flat timing of the same
+netlist and parasitics, and on ``tall_e`` every port slack of the models was
+within 1 ps of it (run record *Hand-off views and their checks*).
 
 The block's own timing is still open (``top-tall-signoff-3``). Setup misses
 by 3.941 ns at the slow corner on 71 endpoints, the worst of them inside the

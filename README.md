@@ -77,6 +77,8 @@ scan and constraint checks, and `signoff run --early` on the placed slice and th
 | `make final-top TOP_VARIANT=tall` | the top as built for sign-off (26% starting utilization), through the timing ECO and the antenna stage to GDS (`TOP_ECO=0` and `TOP_ANTENNA=0` leave them out) |
 | `make signoff` | rebuilds both levels to GDS, runs `signoff` at each and the project's own checks (`make own-checks`), outside CI |
 | `make views check-views` | regenerates and checks the ADC views |
+| `make handoff` | writes the hand-off views of both levels into `build/handoff/` from the signed-off databases: GDS, abstract LEF, netlist, SPEF per corner, Liberty at slow, typical and fast, SDC per mode (doc/integration.rst) |
+| `make check-handoff` | holds the views to the layout and the Liberty models to flat timing within 2% of the period (runs/handoff_checks.rst) |
 
 A stage is redone when the content of one of its inputs changes: make keeps a hash of every input under
 `build/stamps`. The top is built against the routed slice's views; CI, which routes no slice, takes the placed
