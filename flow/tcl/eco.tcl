@@ -45,6 +45,11 @@ proc worst_hold {} {
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_route_$corner.spef
 }
+# The port budgets count from the mean clock arrival at the registers, which
+# the SDC takes when it is read. Read again with the parasitics, it takes the
+# register that sign-off takes (0.187 ns on the port paths at the slow corner
+# and 0.100 ns at the fast one on tall_e, runs/view_agreement.rst).
+uplevel #0 [list read_sdc $::env(SDC_FILE)]
 timing_figures "routed, extracted"
 report_check_types -max_slew -max_capacitance -violators
 set setup_miss [expr {[sta::worst_slack_cmd max] < $::env(SETUP_SLACK_MARGIN)}]
