@@ -80,6 +80,15 @@ check-ir:
 check-adc-supply:
 	$(PYTHON) scripts/adc_supply.py --odb $(TOP_RESULTS)/$(CHECK_STAGE).odb --report build/handoff/reports/adc_supply.rpt
 
+# the flow's timing view against sign-off's, endpoint by endpoint
+VIEW_OUT = build/checks/view_agreement
+.PHONY: check-view-agreement
+check-view-agreement:
+	for mode in func shift; do \
+	  $(call stage,$(TOP_ORFS) SIGNOFF_MODE=$$mode VIEW_STAGE=$(CHECK_STAGE) VIEW_OUT=$(VIEW_OUT),scripts/view_agreement.tcl,view_agreement_$$mode) || exit 1; \
+	done
+	$(PYTHON) scripts/view_agreement.py --flow $(VIEW_OUT) --signoff build/signoff/siena_acq/timing
+
 # full rebuild and sign-off of both levels from a clean checkout, outside CI
 .PHONY: signoff
 # The slice's sign-off run goes on beside the top's layout, which needs only

@@ -388,20 +388,31 @@ fresh extraction in the flow's view had shown 730 hold misses down to
 ``tall_e``'s ``6_final`` with the flow's own session set-up (``open.tcl``),
 func mode, worst hold at the fast corner:
 
-=====================================================  ===============
-session                                                worst hold
-=====================================================  ===============
-fast corner alone, sign-off's SPEF                     -0.03 ns
-slow and fast loaded, sign-off's SPEF (fast scene)     -0.03 ns
-slow and fast loaded, flow's extraction, func          -0.06 ns
-slow and fast loaded, flow's extraction, scan_en free  -0.06 ns
-sign-off (top-tall-signoff-3)                          -0.027 ns
-=====================================================  ===============
+=========================================================  ===============
+session                                                    worst hold
+=========================================================  ===============
+fast corner alone, sign-off's fast SPEF                    -0.03 ns
+slow and fast loaded, sign-off's fast SPEF, fast scene     -0.03 ns
+slow and fast loaded, flow's extraction, both corners,     -0.06 ns
+func and scan_en free alike
+sign-off (top-tall-signoff-3), fast and slow               -0.027, -0.018 ns
+=========================================================  ===============
 
 The flow's extraction (``extract.tcl``) gives the same SPEF as sign-off's (the
 same rules file and cut resistances, and the same total capacitance on all
 27,722 nets; the files differ only in the hierarchy divider),
-and its view agrees with sign-off's within 0.03 ns. The -1.26 ns of
+and its view agrees with sign-off's within 0.03 ns. Sign-off does scale that
+capacitance by corner, through the SPEF's ``C_UNIT``: 1.12 at slow and 0.88 at
+fast. Read unscaled at both corners, as the ECO read it until this pass, the
+flow's view of setup was 0.94 ns better than sign-off's (-3.000 against
+-3.941 ns, run record *Hand-off views and their checks*). The extraction stage
+now writes a scaled copy per corner for the ECO. With those copies the flow's
+worst 20 setup and hold endpoints of each mode agree with sign-off's within 2%
+of the period (``scripts/view_agreement.py``, run record *Flow and sign-off
+timing views, endpoint by endpoint*). Every path without a port budget agrees
+to 1 fs. The port paths differ by 0.187 ns at slow and 0.100 ns at fast,
+because the SDC takes the register that its port budgets count from when it is
+read, before the parasitics, so the ECO now reads the SDC again after them. The -1.26 ns of
 top-tall-eco-2 was not reproduced on the database as streamed, so the repairs
 aim at the same numbers as sign-off. What does differ is the mode: the flow
 read the SDC with no mode and left ``scan_en`` free, so it repaired shift
