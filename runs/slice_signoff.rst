@@ -102,3 +102,29 @@ signoff/siena_slice.toml -j 6 --record`` on the same routed slice, run
    SIGNOFF PASS siena_slice: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
 
 Its figures equal the second run's (setup +0.867 ns, hold +0.062 ns).
+
+Release build (slice-release-1)
+-------------------------------
+
+The slice was built again from synthesis in the clean release checkout
+(``make signoff``, build folder emptied first), with the repairs now made in
+the modes that sign-off times (setup in func, hold with ``scan_en`` free).
+Its sign-off run in that build passed, and so did ``signoff run --release``
+on the same layout::
+
+   SIGNOFF PASS siena_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS siena_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+================================  ===================  ==================
+figure                            slice-signoff-3      slice-release-1
+================================  ===================  ==================
+setup, func, slow                 +0.867 ns            +0.832 ns
+hold, func, fast                  +0.062 ns            +0.066 ns
+placed cells                      26,490               26,489
+static IR drop                    0.05%                0.0495%
+power (workload)                  20.7 mW              20.70 mW
+================================  ===================  ==================
+
+The sign-off run was made twice in that build, once when ``make signoff``
+first reached it and once when the run was resumed after the top's global
+route was changed (the slice's inputs were the same). Both passed.
