@@ -85,3 +85,9 @@ top-tall-cts-7,top,4_cts,0.14,0.00,0.10,,,,"experiment tall_c2, not kept: gates 
 top-tall-cts-8,top,4_cts,0.14,0.00,0.10,,,,"experiment tall_c3, not kept: as tall_c2 with hold repaired with scan_en free; 1282 hold buffers, so the rise comes from the clock changes"
 top-tall-cts-9,top,4_cts,0.19,0.00,0.10,,,,"variant tall_d, the committed tree stage: setup in func (+0.19 ns against +0.03 with scan_en free), hold with scan_en free, 502 hold buffers; shift hold +0.10 ns"
 top-tall-grt-19,top,5_1_grt,-1.57,-26.24,-1.43,0,,,"variant tall_d: repair_design 56 buffers, 17 resized, 5 over the slices taken out, no setup miss; hold repair keeping setup -2.23 to -1.52 ns, then legalization (up to 155 um) and reroute took setup to -1.57 ns; hold left to the ECO in the committed flow"
+slice-release-1,slice,signoff,0.832,,0.066,,0,450755,"release build (make signoff from a clean checkout, build emptied): the slice rebuilt from synthesis with the repairs in the signed-off modes, 13 min to GDS; signoff run SIGNOFF PASS (29 checks, twice, once after the run was resumed) and signoff run --release SIGNOFF PASS (30 checks)"
+top-tall-release-cts-1,top,4_cts,-0.04,,0.10,,,,"release build, top re-synthesized and placed against the release slice: hold -1.69 ns at 915 endpoints before repair, 1796 hold buffers; func setup +0.01 after repair; slices 0.12 to 0.52 ns after the registers' mean"
+top-tall-release-grt-1,top,5_1_grt,0.04,0.00,-0.27,0,,,"release build: thirty congestion rounds left 50 of overflow (Metal3 10, Metal5 39) and the antenna repair's incremental reroute had not ended after 25 min, so the run was stopped and resumed with sixty rounds (commit d2e206c): 0 overflow; repair on global-route parasitics in func: setup -1.70 to +0.04 ns, hold -0.27 ns left to the ECO; 0 antenna violations after 131 diodes"
+top-tall-release-drt-1,top,5_2_route,,,,0,0,,"release build: 0 router violations after 45 min at 8 threads; 139 nets over the antenna ratio"
+top-tall-release-eco-1,top,5_3_eco,-2.97,-159.51,-0.35,0,0,,"release build, ECO on the corner-scaled extraction (1.12 slow, 0.88 fast): before it setup -2.97 ns (func, slow), hold -0.35 ns; 111 buffers in 557 nets and 63 resized for slew and capacitance, 73 resized for setup, 181 hold buffers (RSZ-0064: not every hold endpoint within margin); 421 cells changed, 908 nets routed again, 0 router violations after about 55 min; unscaled extraction after it: setup 0.00, hold +0.05 ns; 176 nets over the antenna ratio"
+top-tall-release-preview-1,top,signoff,-1.159,-29.38,-0.104,0,0,,"signoff run --only slack,clocks,electrical,antenna,routing on the release ECO database streamed without the antenna stage (variant tall_p), since the antenna stage was still running at the end of the session: setup -1.159 ns (65 of 9,194 endpoints, against -3.941 and 71 in top-tall-signoff-3), hold -0.104 ns fast (2 endpoints, u_history.gen_bank[4] A_ADDR[8]), clock slew 196 ps on 2 pins (1,012 ps on 7), port skew 0.644 ns (2 of 144), 114 slew and 53 capacitance pins at slow (85 and 73), 176 antenna nets (204); routing passes"
