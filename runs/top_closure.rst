@@ -467,3 +467,66 @@ ahead of its registers met the lead of the clock budget at the tree stage.
 But hold repair then needed 1,281 hold buffers against 502, and at global
 routing hold read -2.16 ns against -2.11 ns without them (top-tall-grt-18),
 so the skew that routing adds was not reduced.
+
+Release build: the top through the ECO
+--------------------------------------
+
+``make signoff`` was started from a clean checkout (commit f7f9b2f, build
+folder emptied) and built the slice, signed it off (SIGNOFF PASS, and the
+release bars too, run slice-release-1) and built the top from synthesis with
+the changes above. The top's tree stage inserted 1,796 hold buffers, not 502:
+the top was synthesized and placed again, against the new slice's views, and
+hold read -1.69 ns at 915 endpoints before repair. With them, thirty
+congestion rounds left 50 of overflow under slice 1's east end (Metal3 10,
+Metal5 39), and the antenna repair's incremental reroute then ran for over
+25 minutes without ending (the router was in ``mazeRouteMSMD``). The run was
+stopped, the top's global route was given sixty rounds (commit d2e206c), and
+``make signoff`` was started again in the same checkout. It resumed at the
+top's global route, since the stamps of everything before it were unchanged.
+Two further commits were taken into the checkout before the ECO began
+(b568b04 and the records after it): the ECO's corner-scaled extraction and
+its second reading of the SDC. Neither touches a stage that had already run.
+
+============================  ===========  ===========  =================
+stage (release build)         setup, func  hold         other
+============================  ===========  ===========  =================
+tree                          +0.01 ns     +0.10 ns     1,796 hold buffers
+global route, repaired        +0.04 ns     -0.27 ns     0 overflow, 0 antenna
+detailed route                                          0 violations, 45 min
+ECO, before (scaled)          -2.97 ns     -0.35 ns     221 slew, 407 cap
+ECO, after (unscaled)          0.00 ns     +0.05 ns     421 cells, 55 min
+============================  ===========  ===========  =================
+
+The 2.97 ns that the ECO found against the global route's +0.04 ns is the
+corner scaling and the extraction: the estimates of the placement and
+global-route stages use the platform's layer values without the slow corner's
+1.12, so every repair before the ECO aims about 1 to 3 ns too high on the long
+wires. The next round should scale those estimates by corner as well.
+
+The antenna stage was still in its first round (176 nets, 316 diodes) when
+the session ended, so the release build has no ``6_final`` yet and no full
+sign-off run. To see where the top stands, the ECO database was streamed
+without the antenna stage (variant ``tall_p``) and timed by sign-off alone
+(``--only slack,clocks,electrical,antenna,routing``, run
+top-tall-release-preview-1):
+
+=========================  ======================  ========================
+check                      top-tall-signoff-3      top-tall-release-preview-1
+=========================  ======================  ========================
+setup, func, slow          -3.941 ns, 71 ends      -1.159 ns, 65 ends
+hold, func, fast           -0.027 ns, 3 ends       -0.104 ns, 2 ends
+clock slew, typical        1,012 ps, 7 pins        196 ps, 2 pins
+port-register skew, slow   0.639 ns                0.644 ns
+slew / capacitance, slow   85 / 73 pins            114 / 53 pins
+antenna nets               204                     176 (before the stage)
+routing                    pass                    pass
+=========================  ======================  ========================
+
+The worst setup path now runs inside ``u_merge``
+(``pair_low_mag[26]`` to ``peak_lag[0]``), not through hold buffers. The
+hold misses are a history bank's address (``u_history.gen_bank[4]``
+``A_ADDR[8]``), which the ECO could not repair without breaking setup
+(RSZ-0064). The worst slew is a scan input
+(``u_accum/gen_set[0].tail_row[7]`` ``SCD``, 4.95 ns), on a chain hop that
+the ECO's ``repair_design`` left. DRC, LVS, IR and the function checks were not
+run on this database.
