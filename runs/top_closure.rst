@@ -530,3 +530,8 @@ hold misses are a history bank's address (``u_history.gen_bank[4]``
 (``u_accum/gen_set[0].tail_row[7]`` ``SCD``, 4.95 ns), on a chain hop that
 the ECO's ``repair_design`` left. DRC, LVS, IR and the function checks were not
 run on this database.
+
+.. image:: top_routed_release.png
+
+The picture is the release build's ECO database as streamed for that run
+(``tall_p``'s ``6_final``, written by ``flow/tcl/picture.tcl``).
