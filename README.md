@@ -17,18 +17,27 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The slice `siena_slice` is **signed off**: its full `signoff run` gives SIGNOFF PASS on the routed slice
-(runs/slice_signoff.rst, third run). The top `siena_acq` is **not signed off**. At the specification's 50%
-starting utilization it does not route: three floorplans at 50% overflowed in global routing by 134,419 to
-171,319 (runs/top_congestion.rst). The top is built as the variant `tall` at 26%. In this round it was taken
-again from synthesis with the fixes in runs/top_closure.rst (second pass). Its full `signoff run` (run
-top-tall-signoff-3, SIGNOFF OPEN) passes DRC on the kit's main rules, LVS, routing, IR drop, equivalence, gate-level runs,
-crossings and the other structural checks. It fails setup (-3.941 ns), hold by at most 27 ps, clock slew and
-port skew, slew and capacitance, antennas and the mutant bar, each listed in `signoff/pending` with its
-figure. The layout signed off is the timing ECO's database without the antenna stage (variant `tall_e`, that is
-`make final-top TOP_VARIANT=tall TOP_ANTENNA=0`), since the antenna stage had not ended when the run had to
-start. The kit's extra DRC rules are left out of the top's runs, as a release run leaves them out over 10,000
-cells; on the previous layout five of their six deck runs ended clean and one had not ended after four hours.
+The slice `siena_slice` is **signed off**. In this round's release build (`make signoff` from a clean checkout at
+f7f9b2f, run slice-release-1) it gives SIGNOFF PASS, and `signoff run --release` passes on the same layout
+(runs/slice_signoff.rst). The top `siena_acq` is **not signed off**. Its latest full sign-off run is
+top-tall-signoff-3 on the second-pass layout (`tall_e`, the timing ECO's database without the antenna stage):
+SIGNOFF OPEN, with DRC on the kit's main rules, LVS, routing, IR drop, equivalence, the gate-level runs and the
+structural checks passing, and setup (-3.941 ns), hold (27 ps), clock slew and port skew, slew and capacitance,
+antennas and the mutant bar open in `signoff/pending`.
+
+The release build took the top from synthesis through the ECO with this round's flow (runs/top_closure.rst,
+third pass and release build): repairs in the modes that sign-off times, slew, capacitance and setup repaired on
+global-route parasitics, and an ECO that reads the extraction scaled by corner as sign-off does. Its antenna
+stage was still in its first round when the session ended, so the release build has no final layout and no full
+sign-off run of the top yet, and release 1.0 is not declared. Timed by sign-off alone on its ECO database (run
+top-tall-release-preview-1), setup is -1.159 ns (against -3.941 ns), hold -0.104 ns on two history-bank address
+inputs, clock slew 196 ps on 2 pins (against 1,012 ps on 7), and routing passes.
+
+At the specification's 50% starting utilization the top does not route. A fourth attempt sized the main channel
+from the nets that cross it: 50% leaves 64,384 of overflow, and the densest outline that routes globally is 27%,
+whose hold is worse than 26%'s, so the top stays at 26% (`tall`, runs/top_congestion.rst). The outline is 3.5:1
+against about 5:1, because the two macro rows alone are 4.05:1 (doc/plan.rst, section Floorplan). The kit's extra
+DRC rules are left out of the top's runs, as a release run leaves them out over 10,000 cells.
 
 The RTL is frozen at commit 071b584: from then on an RTL change needs a reason from a report, a review finding or
 a failing test. One change has been made since, with its reason, in the specification's RTL change list: the
@@ -36,26 +45,27 @@ slices' scan inputs are wired in the RTL as the layout's chains run them.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks) | slice-signoff-3, runs/slice_signoff.rst |
-| slice timing | 10.016 ns, setup slow, hold fast | setup +0.867 ns, hold +0.062 ns (extracted, 5% OCV, 0.3 ns uncertainty) | slice-signoff-3 |
-| slice DRC, LVS, IR | clean, 1.5% | 0 DRC, LVS pass, 0.05% | slice-signoff-3 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks), release bars SIGNOFF PASS (30 checks) | slice-release-1, runs/slice_signoff.rst |
+| slice timing | 10.016 ns, setup slow, hold fast | setup +0.832 ns, hold +0.066 ns (extracted, 5% OCV, 0.3 ns uncertainty) | slice-release-1 |
+| slice DRC, LVS, IR | clean, 1.5% | 0 DRC, LVS pass, 0.05% | slice-release-1 |
 | top global route, `tall` | no overflow | 0 (clocks on Metal4 to TopMetal1), 3 min | top-tall-grt-15, runs/top_closure.rst |
 | top detailed route | clean | 0 router violations after the ECO; 204 nets over the antenna ratio (the antenna stage took 117 to 13 to 1 nets on the route before the ECO) | top-tall-drt-5, top-tall-antenna-test |
 | top sign-off, `tall_e` | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; slack, clocks, electrical, antenna and mutants open | top-tall-signoff-3 |
 | top DRC, LVS, IR | clean, 1.5% | 0 DRC (main rules), LVS pass, VDD 0.164%, VSS 0.168% | top-tall-signoff-3 |
 | top timing, `tall_e` | 10.016 ns | setup -3.941 ns (71 endpoints, through the ECO's hold buffers), hold -0.027 ns (5 endpoints) | top-tall-signoff-3 |
+| top timing, release build after the ECO | 10.016 ns | setup -1.159 ns (65 endpoints), hold -0.104 ns (2 endpoints); sign-off's slack, clocks, electrical, antenna and routing checks only | top-tall-release-preview-1 |
 | top clocks | slices balanced with their latency, slew 150 ps, port skew 0.5 ns | slices 0.15 to 0.66 ns early; 7 clock pins over 150 ps (1,012 ps); port skew 0.639 ns | runs/own_checks.rst, top-tall-signoff-3 |
 | fine pass | 4,877 cycles | 4,877 (`FIGURE fine_pass_cycles`, workload run) | CI |
 | slice size | about 17,000 cells | 22,080 synthesized (ENGINES = 12), 26,490 after routing | runs/slice_synth.rst |
 | top size | about 10,000 own cells | 17,390 synthesized without ABC buffers, 28,152 placed after the ECO (`tall_e`) | top-tall-signoff-3 |
-| utilization | slices 52%, top 50% (starting) | slice 52.0%; top 26.0% starting and 29.6% placed (`tall`), since 50% does not route | runs/top_congestion.rst |
-| outline | strip of about 5:1 | 5,223.84 x 1,364.58 um at 50% (3.8:1), 5,223.84 x 1,489.32 um as built (3.5:1) | doc/plan.rst |
+| utilization | slices 52%, top 50% (starting) | slice 52.0%; top 26.0% starting and 29.6% placed (`tall`), since 50% does not route (64,384 of overflow); 27% routes globally with worse hold | runs/top_congestion.rst (fourth attempt) |
+| outline | strip of about 5:1; die at most 7,128,400 um2 (top) and 816,600 um2 (slice) | 5,223.84 x 1,364.58 um at 50% (3.8:1), 5,223.84 x 1,489.32 um as built (3.5:1, 7,779,969 um2, open); slice 816,542 um2 | doc/plan.rst, slice-release-1 |
 | bench | twelve runs, BENCH PASS | 12 of 12 pass, coverage 99.9% of lines and 98.3% of branches | CI, top-tall-signoff-3 |
 | gate-level runs, top | every start passes | all 24 pass from seed1, seed2, seed3 and all ones | top-tall-signoff-3 |
 | mutants | 26 of 30, 14 of 20 control | top 25 of 30 (open) and 19 of 20; slice 27 of 30 and 17 of 20 | CI, runs/slice_signoff.rst |
 | ADC supply, flat timing, IR split | 12 mV, met flat, 1.5% a level | ADC supply 0.11 mV (pass); flat timing fails as sign-off does (setup -3.941 ns), ADC interface met at both corners; IR split VDD 0.049% + 0.164%, VSS 0.049% + 0.168% (pass) | runs/own_checks.rst (second pass) |
 
-Figures come from the runs named, on the commit that carries this README.
+Figures come from the runs named, which runs/runs.csv describes.
 
 ## Tools
 
@@ -75,7 +85,8 @@ scan and constraint checks, and `signoff run --early` on the placed slice and th
 | `make model` | builds and runs the Murphi models of the history replay and the accumulator (outside CI) |
 | `make place` | both levels through detailed placement; `make check-floorplan` holds them to the floorplan targets |
 | `make final-top TOP_VARIANT=tall` | the top as built for sign-off (26% starting utilization), through the timing ECO and the antenna stage to GDS (`TOP_ECO=0` and `TOP_ANTENNA=0` leave them out) |
-| `make signoff` | rebuilds both levels to GDS, runs `signoff` at each and the project's own checks (`make own-checks`), outside CI |
+| `make signoff` | rebuilds both levels to GDS, runs `signoff` at each (the slice's run beside the top's layout) and the project's own checks (`make -k own-checks`), outside CI |
+| `make check-view-agreement TOP_VARIANT=...` | compares the flow's timing view of a routed top with sign-off's, the worst 20 setup and hold endpoints of each mode within 2% of the period (runs/view_agreement.rst) |
 | `make views check-views` | regenerates and checks the ADC views |
 | `make handoff` | writes the hand-off views of both levels into `build/handoff/` from the signed-off databases: GDS, abstract LEF, netlist, SPEF per corner, Liberty at slow, typical and fast, SDC per mode (doc/integration.rst) |
 | `make check-handoff` | holds the views to the layout and the Liberty models to flat timing within 2% of the period (runs/handoff_checks.rst) |
