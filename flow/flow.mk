@@ -153,7 +153,6 @@ check-top:
 .PHONY: cts-top route-top eco-top final-top
 cts-top: $(TOP_RESULTS)/4_cts.odb
 route-top: $(TOP_RESULTS)/5_route.odb
-eco-top: $(TOP_RESULTS)/5_3_eco.odb
 final-top: $(TOP_RESULTS)/6_final.gds
 
 $(TOP_RESULTS)/4_cts.odb: $(call sha,$(TOP_RESULTS)/3_place.odb flow/tcl/clock_tree.tcl flow/top/clock_tree_prepare.tcl flow/top/clock_tree_leaves.tcl)
@@ -166,15 +165,25 @@ $(TOP_RESULTS)/5_route.odb: $(call sha,$(TOP_RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
 # The ADC is a black box with no layout of its own, so the merge may leave it empty.
 TOP_EMPTY_CELLS = RM_IHPSG13_[0-9]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)|rx_adc
 
-# timing ECO on the routed database (flow/tcl/eco.tcl)
+# timing ECO on the routed database, in two rounds (flow/tcl/eco.tcl)
 # (extraction in a session of its own, flow/tcl/extract.tcl)
+# The second round starts from the first one's extraction, where the first
+# round's new nets have their routed parasitics.
 $(TOP_RESULTS)/5_3_eco.odb: $(call sha,$(TOP_RESULTS)/5_route.odb flow/tcl/extract.tcl flow/tcl/eco.tcl)
 	$(call stage,$(TOP_ORFS) EXTRACT_STAGE=5_route,flow/tcl/extract.tcl,5_3_extract)
-	$(call stage,$(TOP_ORFS),flow/tcl/eco.tcl,5_3_eco)
+	$(call stage,$(TOP_ORFS) ECO_INPUT=5_route ECO_OUTPUT=5_3_eco,flow/tcl/eco.tcl,5_3_eco)
 
-# TOP_ECO=0 leaves the ECO out.
-TOP_ECO ?= 1
-TOP_ROUTED = $(if $(filter 1,$(TOP_ECO)),5_3_eco,5_route)
+$(TOP_RESULTS)/5_3_eco2.odb: $(call sha,$(TOP_RESULTS)/5_3_eco.odb flow/tcl/extract.tcl flow/tcl/eco.tcl)
+	$(call stage,$(TOP_ORFS) EXTRACT_STAGE=5_3_eco,flow/tcl/extract.tcl,5_3_extract2)
+	$(call stage,$(TOP_ORFS) ECO_INPUT=5_3_eco ECO_OUTPUT=5_3_eco2,flow/tcl/eco.tcl,5_3_eco2)
+
+# TOP_ECO sets the rounds: 0 leaves the ECO out.
+TOP_ECO ?= 2
+TOP_ROUTED = $(word $(TOP_ECO),5_3_eco 5_3_eco2)
+ifeq ($(TOP_ECO),0)
+TOP_ROUTED = 5_route
+endif
+eco-top: $(TOP_RESULTS)/$(TOP_ROUTED).odb
 
 # antenna diodes on the routed database (flow/tcl/antenna.tcl)
 .PHONY: antenna-top

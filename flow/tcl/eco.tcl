@@ -1,16 +1,18 @@
-# Timing ECO on the routed database
+# Timing ECO round on a routed database
 #
 # The routed wires' parasitics come from flow/tcl/extract.tcl, run in a
 # session of its own before this one. Slew and capacitance, setup and then
 # hold are repaired against them, and only the new and resized cells are
 # legalized. The wires of every net on such a cell are taken out and routed
-# again, with the rest of the routing kept. The stage always writes 5_3_eco;
-# with nothing to repair it is the routed database unchanged.
+# again, with the rest of the routing kept. A round always writes its output
+# stage; with nothing to repair it is its input unchanged.
 
 source flow/tcl/open.tcl
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
-open_stage 5_route
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+open_stage $input
 set_thread_count $::env(NUM_CORES)
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -43,7 +45,7 @@ proc worst_hold {} {
 }
 
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_route_$corner.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/${input}_$corner.spef
 }
 # The port budgets count from the mean clock arrival at the registers, which
 # the SDC takes when it is read. Read again with the parasitics, it takes the
@@ -57,7 +59,7 @@ set hold_miss [expr {[worst_hold] < $hold_margin}]
 set electrical_miss [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
 if {!$setup_miss && !$hold_miss && !$electrical_miss} {
   puts "eco: nothing to repair"
-  save_stage 5_3_eco
+  save_stage $output
   exit
 }
 
@@ -69,10 +71,42 @@ foreach inst [[design_block] getInsts] {
 
 remove_fillers
 global_route -start_incremental
-# The nets that the repairs create have no parasitics until they are routed
-# (EST-0027), so hold is repaired without leave to break setup.
+
+# estimates for the nets that the repairs change
+# Read from a file, the parasitics leave the resizer with no estimate of its
+# own, so every net that it split or created counted no wire (EST-0027), and
+# it could not buffer (RSZ-0075). Setup read +0.003 ns in the first ECO of the
+# release build and -1.159 ns at sign-off. Changed nets are estimated from
+# placement instead, with the layer values scaled by corner as sign-off scales
+# the extraction; the others keep the extraction. repair_timing would switch a
+# routed design to its global-route estimate, which fails here (RSZ-0074), so
+# design_is_routed answers no while the repairs run.
+set scales {slow 1.12 fast 0.88 typ 1.0}
+set file [open $::env(PLATFORM_DIR)/setRC.tcl]
+foreach line [split [read $file] \n] {
+  if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer r c]} {
+    foreach corner $::env(CORNERS) {
+      set_layer_rc -corner $corner -layer $layer -resistance $r -capacitance [expr {$c * [dict get $scales $corner]}]
+    }
+  }
+  if {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line -> kind r c]} {
+    foreach corner $::env(CORNERS) {
+      set_wire_rc $kind -corner $corner -resistance $r -capacitance [expr {$c * [dict get $scales $corner]}]
+    }
+  }
+}
+close $file
+est::set_parasitics_src placement
+rename design_is_routed design_is_routed_flow
+proc design_is_routed {args} {
+  return 0
+}
+
+# Hold is repaired without leave to break setup.
 repair_in_modes $::env(SETUP_SLACK_MARGIN) $hold_margin
 remove_unplaceable_buffers $before
+rename design_is_routed {}
+rename design_is_routed_flow design_is_routed
 
 # Only new and resized cells move: the others are locked around legalization.
 set locked {}
@@ -116,25 +150,25 @@ foreach inst [[design_block] getInsts] {
   }
 }
 puts "eco: $changed new, resized or moved cells, [dict size $rerouted] nets routed again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_3_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${output}_congestion.rpt
 
 set end_iteration 64
 if {[info exists ::env(ROUTE_END_ITERATION)]} {
   set end_iteration $::env(ROUTE_END_ITERATION)
 }
-set route_options [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -droute_end_iter $end_iteration -verbose 1]
+set route_options [list -output_drc $::env(REPORTS_DIR)/${output}_drc.rpt -droute_end_iter $end_iteration -verbose 1]
 detailed_route {*}$route_options
 # ROUTE_END_ITERATION leaves the antennas to later work, as in detail_route.tcl.
 if {![info exists ::env(ROUTE_END_ITERATION)] && [check_antennas]} {
   repair_antennas
   detailed_route {*}$route_options
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.rpt
+check_antennas -report_file $::env(REPORTS_DIR)/${output}_antennas.rpt
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-save_stage 5_3_eco
+save_stage $output
 
 # figures after the ECO, from a fresh extraction (after the save, see above)
 define_process_corner -ext_model_index 0 X
