@@ -91,3 +91,5 @@ top-tall-release-grt-1,top,5_1_grt,0.04,0.00,-0.27,0,,,"release build: thirty co
 top-tall-release-drt-1,top,5_2_route,,,,0,0,,"release build: 0 router violations after 45 min at 8 threads; 139 nets over the antenna ratio"
 top-tall-release-eco-1,top,5_3_eco,-2.97,-159.51,-0.35,0,0,,"release build, ECO on the corner-scaled extraction (1.12 slow, 0.88 fast): before it setup -2.97 ns (func, slow), hold -0.35 ns; 111 buffers in 557 nets and 63 resized for slew and capacitance, 73 resized for setup, 181 hold buffers (RSZ-0064: not every hold endpoint within margin); 421 cells changed, 908 nets routed again, 0 router violations after about 55 min; unscaled extraction after it: setup 0.00, hold +0.05 ns; 176 nets over the antenna ratio"
 top-tall-release-preview-1,top,signoff,-1.159,-29.38,-0.104,0,0,,"signoff run --only slack,clocks,electrical,antenna,routing on the release ECO database streamed without the antenna stage (variant tall_p), since the antenna stage was still running at the end of the session: setup -1.159 ns (65 of 9,194 endpoints, against -3.941 and 71 in top-tall-signoff-3), hold -0.104 ns fast (2 endpoints, u_history.gen_bank[4] A_ADDR[8]), clock slew 196 ps on 2 pins (1,012 ps on 7), port skew 0.644 ns (2 of 144), 114 slew and 53 capacitance pins at slow (85 and 73), 176 antenna nets (204); routing passes"
+top-tall-release-antenna-test-1,top,5_4_antenna,,,,,94,,"antenna stage alone on the release ECO database (variant tall_a), with a count of cells that the diodes' legalization moved (0) and the router stopped at 8 rounds: 316 diodes on 176 nets; 94 router violations left (90 shorts, 4 spacing), 60 of them on Metal5 at y 330 to 349 um along x 1,350 to 4,500 um (the top edge of the history row) and 33 on Metal2 to Metal4 near (1,750, 540) um; the release build's own run of the stage had 67 at its 11th round, each late round taking 12 to 15 min on one thread"
+top-tall-release-eco2-test-1,top,signoff,-0.586,-10.44,0.040,0,0,,"a second ECO round on the release ECO database (variant tall_e2, with the scratch script that became eco.tcl at commit 6358ffb), with the changed nets estimated from placement at the corner-scaled layer values: before it setup -1.16 ns and hold -0.10 ns in the flow (as sign-off); 167 buffers in 480 nets for slew and capacitance, 7 buffers and 7 resized for setup (+0.002 ns in the flow), 30 hold buffers (-0.022 ns left at u_slice1/scan_en); 241 cells changed, 459 nets routed again, 0 router violations; signoff run --only slack,clocks,electrical,antenna,routing: setup -0.586 ns (42 endpoints), hold +0.040 ns, 110 slew and 27 capacitance pins at slow, 194 antenna nets, clock slew 195 ps on 2 pins, port skew 0.652 ns, routing passes"
