@@ -102,8 +102,13 @@ proc design_is_routed {args} {
   return 0
 }
 
-# Hold is repaired without leave to break setup.
-repair_in_modes $::env(SETUP_SLACK_MARGIN) $hold_margin
+# Removing a buffer merges the global routes of its two nets, and on a
+# detail-routed database they need not meet at its pins (GRT-0703 in the
+# first round of the second release build), so setup repair keeps every
+# buffer. Hold is repaired without leave to break setup.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "sizeup,swap,buffer"
+repair_hold $hold_margin
 remove_unplaceable_buffers $before
 rename design_is_routed {}
 rename design_is_routed_flow design_is_routed
