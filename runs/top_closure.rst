@@ -535,3 +535,85 @@ run on this database.
 
 The picture is the release build's ECO database as streamed for that run
 (``tall_p``'s ``6_final``, written by ``flow/tcl/picture.tcl``).
+
+Fourth pass: the ECO's estimates and the antenna stage's stall
+--------------------------------------------------------------
+
+The release build's ECO (top-tall-release-eco-1) read sign-off's scaled
+extraction and found setup -2.97 ns, repaired it to +0.003 ns in its own
+view, and sign-off then read -1.159 ns on the same database. The log shows
+why. Read from a file, the parasitics leave the resizer without an estimate
+of its own, so ``repair_design``'s 111 buffers split 557 nets that then
+counted no wire at all (EST-0027, wire-load models), and ``repair_timing``
+could not buffer (RSZ-0075, ``makeBufferedNet failed`` on
+``u_merge/pair_low_mag[31]`` and others) and only sized 73 cells up::
+
+    [WARNING RSZ-0075] makeBufferedNet failed for driver u_merge/pair_low_mag\[31\]$_DFFE_PN0P_/Q
+           0* |  ...  |   -2.969 |      -41.5 |     -139.9 |    148 | u_merge/peak_lag\[8\]$_DFFE_PN0P_/D
+        final |  ...  |    0.003 |      -15.5 |        0.0 |      0 | u_replay/central_data\[36\]$_DFFE_PN0P_/D
+    [WARNING EST-0027] no estimated parasitics. Using wire load models.
+
+The worst path at sign-off shows the result: ``pair_low_mag[26]`` (an
+``sg13g2_sdfrbpq_1``) drives 198 fF with 1.25 ns of slew, and an
+``sg13g2_inv_2`` behind it drives 191 fF, neither buffered.
+
+``flow/tcl/eco.tcl`` now tells the resizer to estimate the nets that it
+changes from placement, with the platform's layer and wire values scaled by
+corner as sign-off scales the extraction (1.12 slow, 0.88 fast), while the
+other nets keep the extraction. ``repair_timing`` switches a routed design to
+its global-route estimate, which fails on these databases (RSZ-0074: the
+routes read back from the guides do not reach every pin), so the script has
+``design_is_routed`` answer no while the repairs run. The stage also runs in
+two rounds: the second starts from the first one's extraction, in which the
+first round's new nets have their routed parasitics.
+
+Tried on the release build's ECO database as a second round (variant
+``tall_e2``, run top-tall-release-eco2-test-1, sign-off's timing, clock,
+electrical, antenna and routing checks only):
+
+==========================  ==========================  ==========================
+check                       after the first ECO         after a second round
+                            (top-tall-release-preview-1) (top-tall-release-eco2-test-1)
+==========================  ==========================  ==========================
+setup, func, slow           -1.159 ns, 65 endpoints     -0.586 ns, 42 endpoints
+hold, fast                  -0.104 ns, 2 endpoints      +0.040 ns
+slew / capacitance, slow    114 / 53 pins               110 / 27 pins
+antenna nets                176                         194
+clock slew, typical         196 ps, 2 pins              195 ps, 2 pins
+port-register skew          0.644 ns                    0.652 ns
+routing                     pass                        pass
+==========================  ==========================  ==========================
+
+The second round changed 241 cells and routed 459 nets again in 16 minutes
+(12.5 of them in the detailed route), with 0 router violations. It read +0.002 ns in its own view, so
+the placement estimate of the new nets is still about 0.6 ns short of the
+routed wires on the worst path. The slew left is on long scan and slice-input
+nets (``antenna_slice_591/A`` at 6.18 ns, the accumulator's ``SCE`` pins at
+4.92 ns), whose buffers ``repair_design`` places where the estimate wants them
+and the router then reaches with detours.
+
+The first round of the second release build stopped at its first setup move
+with GRT-0703 (no segment at the pin position): removing a buffer merges the
+global routes of its two nets, and routes read back from a detail-routed
+database need not meet at the buffer's pins. The ECO's setup repair now keeps
+every buffer (``-sequence sizeup,swap,buffer``).
+
+The antenna stage
+~~~~~~~~~~~~~~~~~
+
+The release build's antenna stage put 316 diodes on 176 nets, and its
+detailed route was at 67 violations in its 11th round when the session
+ended, each late round taking 12 to 15 minutes on one thread. The stage was
+run again alone on the same database with the router stopped at 8 rounds
+(variant ``tall_a``, run top-tall-release-antenna-test-1), counting the cells
+that the diodes' legalization moved (none) and keeping the router's report.
+Of the 94 violations left, 90 are shorts, and 60 of them lie on Metal5 in a
+strip from y = 330 to 349 um along x = 1,350 to 4,500 um, which is the top
+edge of the history banks (their outline ends at y = 344.02 um). Another 33
+lie on Metal2 to Metal4 near (1,750, 540) um, beside slice 1's south-east
+corner, where eight diodes sit within 50 um. The nets in them are long scan
+and repair-buffer nets (``net20679``, the scan input of
+``u_accum/gen_set[0].tail_row[6]``, has three diodes and a ``sg13g2_buf_1``
+wire buffer). The stage is bounded, so a round that ends with router
+violations is dropped and the ECO's database goes on unchanged. The cause at
+the history banks' edge was not traced further this session.
