@@ -191,12 +191,11 @@ antenna-top: $(TOP_RESULTS)/5_4_antenna.odb
 $(TOP_RESULTS)/5_4_antenna.odb: $(call sha,$(TOP_RESULTS)/$(TOP_ROUTED).odb flow/tcl/antenna.tcl)
 	$(call stage,$(TOP_ORFS) ANTENNA_STAGE=$(TOP_ROUTED),flow/tcl/antenna.tcl,5_4_antenna)
 
-# The top streams its ECO database without the antenna stage. Twice the
-# stage's first round of diodes left the router with 67 to 94 shorts after
-# 8 to 11 rounds, most on Metal5 along the top edge of the history banks, and
-# its 16 rounds take about two hours before the round is dropped. TOP_ANTENNA=1
-# runs it.
-TOP_ANTENNA ?= 0
+# TOP_ANTENNA=0 streams the routed database without the antenna stage. The
+# stage takes about two hours on the top: in the release build its first
+# round's router needed 14 rounds (97 minutes) to clear the shorts along the
+# top edge of the history banks, and the second 22 minutes.
+TOP_ANTENNA ?= 1
 TOP_FINAL_INPUT = $(if $(filter 1,$(TOP_ANTENNA)),5_4_antenna,$(TOP_ROUTED))
 $(TOP_RESULTS)/6_final.gds: $(call sha,$(TOP_RESULTS)/$(TOP_FINAL_INPUT).odb flow/tcl/final.tcl)
 	$(call stage,$(TOP_ORFS) FINAL_INPUT=$(TOP_FINAL_INPUT),flow/tcl/final.tcl,6_final)

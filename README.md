@@ -84,7 +84,7 @@ scan and constraint checks, and `signoff run --early` on the placed slice and th
 | `make cases` | regenerates the bench stimulus and expectations in `tests/cases/` from the reference model |
 | `make model` | builds and runs the Murphi models of the history replay and the accumulator (outside CI) |
 | `make place` | both levels through detailed placement; `make check-floorplan` holds them to the floorplan targets |
-| `make final-top TOP_VARIANT=tall` | the top as built for sign-off (26% starting utilization), through the two rounds of the timing ECO to GDS (`TOP_ECO=1` runs one round and `TOP_ECO=0` none; `TOP_ANTENNA=1` adds the antenna stage, which does not converge on this top yet) |
+| `make final-top TOP_VARIANT=tall` | the top as built for sign-off (26% starting utilization), through the two rounds of the timing ECO and the antenna stage to GDS (`TOP_ECO=1` runs one round and `TOP_ECO=0` none; `TOP_ANTENNA=0` leaves the antenna stage out) |
 | `make signoff` | rebuilds both levels to GDS, runs `signoff` at each (the slice's run beside the top's layout) and the project's own checks (`make -k own-checks`), outside CI |
 | `make check-view-agreement TOP_VARIANT=...` | compares the flow's timing view of a routed top with sign-off's, the worst 20 setup and hold endpoints of each mode within 2% of the period (runs/view_agreement.rst) |
 | `make views check-views` | regenerates and checks the ADC views |
