@@ -25,6 +25,7 @@ ci:
 	signoff run signoff/siena_slice.toml --only lock,design,bench --out build/ci/slice_bench
 	signoff run signoff/siena_acq.toml --only lock,design,bench,coverage,mutants --out build/ci/top_bench
 	scripts/reset_x.sh
+	tb/clock_gates.sh
 	$(MAKE) ci-slice
 	signoff run signoff/siena_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb --out build/ci/slice_early
 	$(MAKE) synth-top SLICE_ABSTRACT=placed
@@ -41,7 +42,7 @@ check-views:
 CHECK_STAGE ?= 6_final
 PLACED = build/checks/flat/placed
 
-.PHONY: own-checks check-scan check-reset check-flat check-flat-placed check-budgets check-clock check-ir check-adc-supply
+.PHONY: own-checks check-scan check-reset check-flat check-flat-placed check-budgets check-clock check-ir check-adc-supply check-clock-gates
 
 own-checks: check-scan check-reset check-flat check-budgets check-clock check-ir check-adc-supply
 
@@ -50,6 +51,10 @@ check-scan:
 
 check-reset:
 	scripts/reset_x.sh
+
+# the clock gates against the specification's table, on the RTL
+check-clock-gates:
+	tb/clock_gates.sh
 
 check-flat:
 	sta -exit -no_splash scripts/flat_timing.tcl

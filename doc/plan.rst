@@ -926,6 +926,119 @@ their registers by 0.36 ns at most or trail them. Slices 1 and 3 sit 0.66 and
 0.43 ns early. The tree stage does not aim at the SRAM lead yet, since it
 feeds each SRAM one level above its nearest register leaf.
 
+Clock gates
+~~~~~~~~~~~
+
+The clock gates are the block's power intent. In functional mode a gate
+passes the clock on an edge only when the registers behind it have something
+to take on that edge. Between frames, when no register write arrives either,
+every gate stays closed. In shift ``scan_en`` opens every gate on every edge. The slice
+control, the lag-sum unit, the slice input registers and the top's control,
+capture and replay logic run on the free clock.
+
+In a slice, edges are counted from the edge that loads a command or a word
+into the slice's input register: c for a command and t for a word. A word that
+the slice takes is a coarse word while a block is in progress or a fine word
+while the slice, having a candidate, runs a fine pass. Engine e holds a lag in
+coarse pass j when jE + e < 127 (section Coarse phase).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - gate (in ``siena_slice``)
+     - registers
+     - clocked on
+   * - ``u_code.gen_word[w].u_clock_gate``, w = 0 to 7
+     - the code table entries of word w (16, or 15 in word 7)
+     - the edge after a write of code word w (``cfg_addr`` w) is loaded into
+       the input register
+   * - ``u_code.u_window_gate``
+     - the code window and its phase
+     - t + 1 after every word that the slice takes, except a pass's last
+       word; t + 1 after the last word of a coarse pass that is not the
+       block's last (the jump); c + 5 to c + 8 after ``COARSE_BLOCK``, and
+       after a fine command when the slice has a candidate (the fill, four
+       edges at E = 12)
+   * - ``gen_engine[e].u_engine.u_clock_gate``
+     - the engine's input stage: its copies of step, restart and close, and
+       the registered word terms
+     - every edge from c + 4 after ``COARSE_BLOCK`` to t + 4 after the last
+       word of the last pass in which the engine holds a lag. Engines 0 to 3
+       likewise from c + 4 after a fine command to t + 4 after the pass's last
+       word, when the slice has a candidate.
+   * - ``gen_engine[e].u_engine.u_total_gate``
+     - the running totals, I and Q
+     - every edge on which the input stage is clocked while it holds a word
+       that the slice took, which is t + 2 for word t
+   * - ``gen_engine[e].u_engine.u_hold_gate``
+     - the hold register
+     - as the running total, when that word closes a window: the last word
+       of a coarse pass, or a fine word with a boundary lane other than the
+       pass's first word
+   * - ``u_rotator.u_clock_gate``
+     - every register of the rotator
+     - every edge from c + 2 after a fine command to the edge that registers
+       the slice's answer (``cand_valid``), and one edge more when the answer
+       carries a lag, for the drift update
+
+At the top, a read row is clocked only on the edge after its own SRAM was read,
+and an accumulator set's write stage only while the set accumulates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - gate (in ``siena_acq``)
+     - registers
+     - clocked on
+   * - ``u_history.gen_bank[i].u_row_gate``, i = 0 to 5
+     - the 60-bit read row of bank i
+     - the edge after bank i is read, which happens only in a fine pass
+   * - ``u_accum.gen_set[s].u_row_gate``, s = 0, 1
+     - the set's register row, five 32-bit words
+     - the edge after a read of set s: a read-modify-write read of one of its
+       banks, a replay read of a bank word, or the replay of word 101 from its
+       flip-flop words
+   * - ``u_accum.gen_set[s].u_write_gate``
+     - the write valid, address and data of the five banks, and the
+       flip-flop words of chips 505 to 507
+     - the edge that registers the sum of a lane of set s (the third edge of
+       its update, section Symbol accumulator), and the edge after it, which
+       drops the bank writes
+
+The RTL clocks more than the function needs in four places, and we have left
+it so:
+
+- An engine's input stage starts on c + 4, while the first word of a coarse
+  block is loaded on c + 14 and that of a fine pass on c + 174 (the lead times
+  that the top gives). It also runs to t + 4, where t + 2 would do, because
+  the running total and the hold take the last word on t + 2 and the stage
+  takes the slot after it on the same edge.
+- An engine that has no lag in a block's last pass (engines 7 to 11 at
+  E = 12) takes the first three words of that pass into its input stage on
+  those two extra edges and on t + 2, so its running total is clocked twice
+  with words it does not use. The stage keeps the last of them, and the total
+  is clocked once more on c + 4 of the next block. The total restarts on the
+  first word of every pass, so none of this reaches a lag sum.
+- The rotator is clocked through the whole fine command: the 174-cycle lead,
+  the idle part of every window (its rotations take 84 of the 101 or 102
+  cycles) and the lag-sum unit's selection after the last window. A slice
+  without a candidate clocks its rotator for the whole pass, although the
+  rotator has nothing to do.
+- An accumulator set's write stage clocks all five bank lanes and the three
+  flip-flop words whenever any lane of the set takes a sum. The flip-flop
+  words keep their own load enables.
+
+The sign-off bench can't check this table. It sees only the ports and must
+not reach inside the design, and a gate that passes more pulses than the table
+asks for changes no port. ``tb/clock_gates.sh`` checks the table on the RTL
+instead. It builds the bench with monitors bound into ``siena_slice``,
+``history`` and ``symbol_accumulator`` (``tb/clock_gate_tb.sv``), runs all
+twelve bench runs, and fails on any edge where a gate passes a pulse that the
+table does not ask for or misses one that it does (run record *Top mutants and
+the clock gates*).
+
 Power
 -----
 
