@@ -93,3 +93,7 @@ top-tall-release-eco-1,top,5_3_eco,-2.97,-159.51,-0.35,0,0,,"release build, ECO 
 top-tall-release-preview-1,top,signoff,-1.159,-29.38,-0.104,0,0,,"signoff run --only slack,clocks,electrical,antenna,routing on the release ECO database streamed without the antenna stage (variant tall_p), since the antenna stage was still running at the end of the session: setup -1.159 ns (65 of 9,194 endpoints, against -3.941 and 71 in top-tall-signoff-3), hold -0.104 ns fast (2 endpoints, u_history.gen_bank[4] A_ADDR[8]), clock slew 196 ps on 2 pins (1,012 ps on 7), port skew 0.644 ns (2 of 144), 114 slew and 53 capacitance pins at slow (85 and 73), 176 antenna nets (204); routing passes"
 top-tall-release-antenna-test-1,top,5_4_antenna,,,,,94,,"antenna stage alone on the release ECO database (variant tall_a), with a count of cells that the diodes' legalization moved (0) and the router stopped at 8 rounds: 316 diodes on 176 nets; 94 router violations left (90 shorts, 4 spacing), 60 of them on Metal5 at y 330 to 349 um along x 1,350 to 4,500 um (the top edge of the history row) and 33 on Metal2 to Metal4 near (1,750, 540) um; the release build's own run of the stage had 67 at its 11th round, each late round taking 12 to 15 min on one thread"
 top-tall-release-eco2-test-1,top,signoff,-0.586,-10.44,0.040,0,0,,"a second ECO round on the release ECO database (variant tall_e2, with the scratch script that became eco.tcl at commit 6358ffb), with the changed nets estimated from placement at the corner-scaled layer values: before it setup -1.16 ns and hold -0.10 ns in the flow (as sign-off); 167 buffers in 480 nets for slew and capacitance, 7 buffers and 7 resized for setup (+0.002 ns in the flow), 30 hold buffers (-0.022 ns left at u_slice1/scan_en); 241 cells changed, 459 nets routed again, 0 router violations; signoff run --only slack,clocks,electrical,antenna,routing: setup -0.586 ns (42 endpoints), hold +0.040 ns, 110 slew and 27 capacitance pins at slow, 194 antenna nets, clock slew 195 ps on 2 pins, port skew 0.652 ns, routing passes"
+top-tall-release-eco3-test-1,top,signoff,-0.489,-3.38,0.025,0,0,,"a third ECO round (eco.tcl of commit c5f051d) on the second round's database (variant tall_e3): 106 slew and 258 capacitance violations found, 10 buffers in 344 nets, 10 resized and 5 pin swaps for setup, 6 hold buffers; 28 cells changed, 63 nets routed again, 12 min; signoff run --only slack,clocks,electrical,antenna,routing: setup -0.489 ns (17 endpoints, u_replay/row_tag[17] to u_replay/central_data[86]), hold +0.025 ns"
+top-tall-release-antenna-1,top,5_4_antenna,,,,,0,,"release build's antenna stage (commit 318fa0d's flow) on its ECO database: round 1 put 316 diodes on 176 nets and its router cleared at the 14th round after 97 min (67 violations at the 11th), leaving 12 nets over the ratio; round 2 put 21 diodes on them, router clean after 22 min, 2 nets left; about two hours in all at 8 threads"
+top-mutants-1,top,signoff,,,,,,,"signoff run --only bench,mutants -j 2 on commit 318fa0d with the clock-gate table and check in the working tree (sign-off bench unchanged): bench 15 of 15, mutants 25 of 30 and control 19 of 20 (1,280 s); the same survivors 2, 11, 22, 30, 31"
+clock-gates-1,top,rtl,,,,,,,"tb/clock_gates.sh on the committed RTL: 12 of 12 bench runs pass with 972,879 to 5,213,578 gate pulses a run as the specification's table asks; on scratch RTL with survivor 11's change or engine 8 kept on in a block's last pass, 12 of 12 fail while the bench's own checks pass"

@@ -614,6 +614,35 @@ lie on Metal2 to Metal4 near (1,750, 540) um, beside slice 1's south-east
 corner, where eight diodes sit within 50 um. The nets in them are long scan
 and repair-buffer nets (``net20679``, the scan input of
 ``u_accum/gen_set[0].tail_row[6]``, has three diodes and a ``sg13g2_buf_1``
-wire buffer). The stage is bounded, so a round that ends with router
-violations is dropped and the ECO's database goes on unchanged. The cause at
-the history banks' edge was not traced further this session.
+wire buffer). Between the macro grid's top stripes over a bank (VSS on
+Metal5 at y = 326.46 to 328.46 um, VDD at 334.86 to 336.86 um) and the bank's
+top edge there are about 7 um of Metal5, and the nets that the diodes made
+longer cross there.
+
+The release build's own run of the stage went on to its 14th router round and
+cleared the shorts (97 minutes for the round). Its second round put 21 diodes
+on the 12 nets left and routed clean in 22 minutes:
+
+=============================  ==========  ========================
+antenna stage (release build)  nets over   router
+=============================  ==========  ========================
+input (the ECO's database)     176
+after round 1, 316 diodes      12          0 violations, 14 rounds
+after round 2, 21 diodes       2           0 violations
+=============================  ==========  ========================
+
+So the stage works on this top, but it takes two hours, nearly all of it in
+the router's late rounds on one thread. The shorts along the history banks'
+top edge were not traced further this session.
+
+A third ECO round
+~~~~~~~~~~~~~~~~~
+
+A third round (``flow/tcl/eco.tcl`` at commit c5f051d, on the second round's
+database, variant ``tall_e3``, run top-tall-release-eco3-test-1) changed 28
+cells and routed 63 nets again in 12 minutes. Sign-off's setup went from
+-0.586 ns (42 endpoints, TNS -10.44 ns) to -0.489 ns (17 endpoints, TNS
+-3.38 ns), with ``u_replay/row_tag[17]`` to ``u_replay/central_data[86]``
+worst, and hold from +0.040 to +0.025 ns. Its ``repair_design`` still found
+106 slew and 258 capacitance violations and put in only 10 buffers, so the
+long nets are left as they were.
