@@ -97,3 +97,6 @@ top-tall-release-eco3-test-1,top,signoff,-0.489,-3.38,0.025,0,0,,"a third ECO ro
 top-tall-release-antenna-1,top,5_4_antenna,,,,,0,,"release build's antenna stage (commit 318fa0d's flow) on its ECO database: round 1 put 316 diodes on 176 nets and its router cleared at the 14th round after 97 min (67 violations at the 11th), leaving 12 nets over the ratio; round 2 put 21 diodes on them, router clean after 22 min, 2 nets left; about two hours in all at 8 threads"
 top-mutants-1,top,signoff,,,,,,,"signoff run --only bench,mutants -j 2 on commit 318fa0d with the clock-gate table and check in the working tree (sign-off bench unchanged): bench 15 of 15, mutants 25 of 30 and control 19 of 20 (1,280 s); the same survivors 2, 11, 22, 30, 31"
 clock-gates-1,top,rtl,,,,,,,"tb/clock_gates.sh on the committed RTL: 12 of 12 bench runs pass with 972,879 to 5,213,578 gate pulses a run as the specification's table asks; on scratch RTL with survivor 11's change or engine 8 kept on in a block's last pass, 12 of 12 fail while the bench's own checks pass"
+top-tall-release-1,top,signoff,-1.167,-30.44,-0.433,0,0,7779969,"release 1.0: signoff run --record on the release build's top (one ECO round, antenna stage, 6_final; resumed at commit 318fa0d): SIGNOFF OPEN, 24 checks pass (DRC on the main rules, LVS, routing, IR VDD 0.210% VSS 0.357%, equiv, gatesim 24 of 24, bench, coverage 99.87%/98.32%); open: setup -1.167 ns slow (62 endpoints), hold -0.433 ns slow and -0.208 ns fast (u_accum/gen_set[0].write_data[8] to B_DIN[8]), clock slew 189 ps on 2 pins, port skew 0.649 ns, 117 slew and 51 capacitance pins at slow, 2 antenna nets, mutants 25 of 30, die-area goal; 28,271 placed cells, 165.4 mW"
+top-tall-release-own-1,top,checks,,,,,,,"make -k own-checks on release 1.0's layouts: scan shift PASS (slice 4 chains of 813, top 8 of 2,088 to 2,089, 0 mismatches), reset PASS, IR split PASS (VDD 0.259%, VSS 0.406% for both levels), ADC supply PASS (0.11 mV, 6.9% of the current limit); flat timing FAIL as sign-off (setup -1.167, hold -0.433 slow, -0.208 fast), slice budgets FAIL (boundary setup -0.125 ns, hold 0.066 ns), clock budget FAIL (31 of 33 groups; registers 2.950 to 4.264 ns, slice 1 +0.863 ns, slice 3 -0.550 ns)"
+top-tall-release-handoff-1,top,handoff,,,,,,,"make handoff and make check-handoff on release 1.0's layouts: views of both levels written; check_handoff PASS, every Liberty port slack within 1 ps of flat timing (305 at the top, 549 at the slice, slow and fast)"

@@ -533,8 +533,39 @@ run on this database.
 
 .. image:: top_routed_release.png
 
-The picture is the release build's ECO database as streamed for that run
-(``tall_p``'s ``6_final``, written by ``flow/tcl/picture.tcl``).
+The build was resumed at commit 318fa0d for the top's antenna stage, final
+stage, sign-off and own checks (the slice's sign-off had already run). Before
+that, the ECO's stamp of ``flow/tcl/eco.tcl`` was found to hold d2e206c's
+text: make had hashed the script when it resumed, before b568b04 was taken
+into the checkout, while the ECO itself ran b568b04's script, which is the
+same at 318fa0d. The ECO's database was therefore marked up to date
+(``make -t``) rather than built again. The antenna stage then took the ECO's
+176 nets to 12 and 2 (see the fourth pass below), and the top's sign-off run
+gave SIGNOFF OPEN (run top-tall-release-1, 24 checks pass):
+
+=========================  ==========================  =====================
+check                      ECO database, no antenna    release 1.0
+                           (top-tall-release-preview-1) (top-tall-release-1)
+=========================  ==========================  =====================
+setup, func, slow          -1.159 ns, 65 endpoints     -1.167 ns, 62
+hold                       -0.104 ns fast, 2           -0.433 ns slow, 2;
+                                                       -0.208 ns fast, 3
+clock slew, typical        196 ps, 2 pins              189 ps, 2 pins
+port-register skew, slow   0.644 ns                    0.649 ns
+slew / capacitance, slow   114 / 53 pins               117 / 51 pins
+antenna nets               176                         2
+DRC, LVS, routing, IR      not run                     pass (IR 0.357%)
+=========================  ==========================  =====================
+
+The antenna stage's reroutes cost hold: the worst is now
+``u_accum/gen_set[0].write_data[8]`` to the accumulator SRAM's ``B_DIN[8]``,
+-0.433 ns at the slow corner, which read +1.904 ns on the ECO's database. The
+path runs through ``place15025`` and ``wire18359``, whose net had 7.6 ns of
+slew in the ECO's view before its repair, so the ECO met hold there on a slow
+wire that the antenna stage then routed again.
+
+The picture is the release top as signed off (``6_final``, written by
+``flow/tcl/picture.tcl``).
 
 Fourth pass: the ECO's estimates and the antenna stage's stall
 --------------------------------------------------------------
