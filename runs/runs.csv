@@ -100,3 +100,4 @@ clock-gates-1,top,rtl,,,,,,,"tb/clock_gates.sh on the committed RTL: 12 of 12 be
 top-tall-release-1,top,signoff,-1.167,-30.44,-0.433,0,0,7779969,"release 1.0: signoff run --record on the release build's top (one ECO round, antenna stage, 6_final; resumed at commit 318fa0d): SIGNOFF OPEN, 24 checks pass (DRC on the main rules, LVS, routing, IR VDD 0.210% VSS 0.357%, equiv, gatesim 24 of 24, bench, coverage 99.87%/98.32%); open: setup -1.167 ns slow (62 endpoints), hold -0.433 ns slow and -0.208 ns fast (u_accum/gen_set[0].write_data[8] to B_DIN[8]), clock slew 189 ps on 2 pins, port skew 0.649 ns, 117 slew and 51 capacitance pins at slow, 2 antenna nets, mutants 25 of 30, die-area goal; 28,271 placed cells, 165.4 mW"
 top-tall-release-own-1,top,checks,,,,,,,"make -k own-checks on release 1.0's layouts: scan shift PASS (slice 4 chains of 813, top 8 of 2,088 to 2,089, 0 mismatches), reset PASS, IR split PASS (VDD 0.259%, VSS 0.406% for both levels), ADC supply PASS (0.11 mV, 6.9% of the current limit); flat timing FAIL as sign-off (setup -1.167, hold -0.433 slow, -0.208 fast), slice budgets FAIL (boundary setup -0.125 ns, hold 0.066 ns), clock budget FAIL (31 of 33 groups; registers 2.950 to 4.264 ns, slice 1 +0.863 ns, slice 3 -0.550 ns)"
 top-tall-release-handoff-1,top,handoff,,,,,,,"make handoff and make check-handoff on release 1.0's layouts: views of both levels written; check_handoff PASS, every Liberty port slack within 1 ps of flat timing (305 at the top, 549 at the slice, slow and fast)"
+top-tall-release-bars-1,top,signoff,-1.167,,-0.433,0,0,7779969,"signoff run --release on release 1.0's top: SIGNOFF FAIL, 25 checks pass (record included); mutants, antenna, slack, clocks, electrical and goals fail, since a release run counts each pending row as a miss"

@@ -7,31 +7,29 @@ code, and reports the first-path lag, its magnitude and the carrier drift to the
 The top level `siena_acq` holds the ADC as a black box, six history SRAMs and ten accumulator SRAMs; four
 correlator slices `siena_slice` (twelve lag engines and one SRAM each) are hardened partitions.
 
-![placed top level](runs/top_placed.png)
+<img src="runs/top_routed_release.png" width="700" alt="routed top level of release 1.0">
 
-The routed slice is in runs/slice_routed.png, the routed top (`tall_e`, as signed off) in runs/top_routed.png.
+The routed top of release 1.0 (not signed off, see Status). The routed slice is in runs/slice_routed.png, the
+placed top in runs/top_placed.png.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), and the review findings with their tests are in
-[doc/design_review.rst](doc/design_review.rst).
+[doc/interface.rst](doc/interface.rst), the review findings with their tests are in
+[doc/design_review.rst](doc/design_review.rst), and chip integration is described in
+[doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The slice `siena_slice` is **signed off**. In this round's release build (`make signoff` from a clean checkout at
-f7f9b2f, run slice-release-1) it gives SIGNOFF PASS, and `signoff run --release` passes on the same layout
-(runs/slice_signoff.rst). The top `siena_acq` is **not signed off**. Its latest full sign-off run is
-top-tall-signoff-3 on the second-pass layout (`tall_e`, the timing ECO's database without the antenna stage):
-SIGNOFF OPEN, with DRC on the kit's main rules, LVS, routing, IR drop, equivalence, the gate-level runs and the
-structural checks passing, and setup (-3.941 ns), hold (27 ps), clock slew and port skew, slew and capacitance,
-antennas and the mutant bar open in `signoff/pending`.
+The slice `siena_slice` is **signed off**: SIGNOFF PASS in the release build (run slice-release-1), and
+`signoff run --release` passes on the same layout (runs/slice_signoff.rst). The top `siena_acq` is **not signed
+off**. Its release build gives SIGNOFF OPEN (run top-tall-release-1): 24 checks pass, among them DRC on the kit's
+main rules, LVS, routing, IR drop, equivalence, the gate-level runs and the structural checks, and six stay open
+in `signoff/pending` with their figures: setup (-1.167 ns) and hold (-0.433 ns), clock slew and port-register
+skew, slew and capacitance, 2 antenna nets, the mutant bar (25 of 30) and the die-area goal.
 
-The release build took the top from synthesis through the ECO with this round's flow (runs/top_closure.rst,
-third pass and release build): repairs in the modes that sign-off times, slew, capacitance and setup repaired on
-global-route parasitics, and an ECO that reads the extraction scaled by corner as sign-off does. Its antenna
-stage was still in its first round when the session ended, so the release build has no final layout and no full
-sign-off run of the top yet, and release 1.0 is not declared. Timed by sign-off alone on its ECO database (run
-top-tall-release-preview-1), setup is -1.159 ns (against -3.941 ns), hold -0.104 ns on two history-bank address
-inputs, clock slew 196 ps on 2 pins (against 1,012 ps on 7), and routing passes.
+Since the release, the timing ECO runs in two rounds that estimate the nets they change (runs/top_closure.rst,
+fourth pass). Tried on the release build's ECO database, a second and a third round took sign-off's setup from
+-1.159 to -0.586 and -0.489 ns and its hold from -0.104 to +0.040 and +0.025 ns (runs top-tall-release-eco2-test-1
+and -eco3-test-1). A build of the top with the new rounds from its route has not yet ended.
 
 At the specification's 50% starting utilization the top does not route. A fourth attempt sized the main channel
 from the nets that cross it: 50% leaves 64,384 of overflow, and the densest outline that routes globally is 27%,
@@ -43,27 +41,53 @@ The RTL is frozen at commit 071b584: from then on an RTL change needs a reason f
 a failing test. One change has been made since, with its reason, in the specification's RTL change list: the
 slices' scan inputs are wired in the RTL as the layout's chains run them.
 
+## Release 1.0
+
+Release 1.0 is the layout that the project's `make signoff` built in one build folder from a clean checkout, with
+the flow of commit 318fa0d. The build started at f7f9b2f with the folder emptied. It was stopped at the top's
+global route and resumed at d2e206c, took b568b04 (the ECO's scaled extraction and SDC reading) before the top's
+ECO, and ran the top's antenna stage, final stage, sign-off and own checks at 318fa0d. The slice's sign-off ran
+at f7f9b2f and again at d2e206c. Every stage that had already run kept its inputs unchanged (runs/top_closure.rst,
+release build). `make handoff` and
+`make check-handoff` then ran on the same layouts.
+
+| item | verdict | figure | run |
+|---|---|---|---|
+| slice sign-off | **SIGNOFF PASS** | 29 checks; setup +0.832 ns, hold +0.066 ns | slice-release-1 |
+| slice, `signoff run --release` | **SIGNOFF PASS** | 30 checks | slice-release-1 |
+| top sign-off | SIGNOFF OPEN | 24 checks pass; slack, clocks, electrical, antenna, mutants and goals open | top-tall-release-1 |
+| top, `signoff run --release` | SIGNOFF FAIL | 25 checks pass; the six open items fail, as a release run counts a pending row as a miss | top-tall-release-bars-1 |
+| hand-off views, both levels | built | GDS, LEF, netlist, SPEF per corner, Liberty at three corners, SDC per mode | top-tall-release-handoff-1 |
+| `make check-handoff` | pass | every port slack of the Liberty models within 1 ps of flat timing (305 at the top, 549 at the slice) | top-tall-release-handoff-1 |
+| own checks | 4 of 7 pass | scan shift, reset, IR split, ADC supply pass; flat timing, slice budgets and the clock budget fail | top-tall-release-own-1 |
+
+What stays open, each in `signoff/pending` with its cause: the top's setup, hold, clock slew and port skew,
+slew and capacitance pins, 2 antenna nets, the mutant bar, the top's utilization, die area and aspect, the clock
+budget and the slice budgets. The release's own runs are listed in runs/runs.csv.
+
 | target | specification | measured | run |
 |---|---|---|---|
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks), release bars SIGNOFF PASS (30 checks) | slice-release-1, runs/slice_signoff.rst |
 | slice timing | 10.016 ns, setup slow, hold fast | setup +0.832 ns, hold +0.066 ns (extracted, 5% OCV, 0.3 ns uncertainty) | slice-release-1 |
 | slice DRC, LVS, IR | clean, 1.5% | 0 DRC, LVS pass, 0.05% | slice-release-1 |
-| top global route, `tall` | no overflow | 0 (clocks on Metal4 to TopMetal1), 3 min | top-tall-grt-15, runs/top_closure.rst |
-| top detailed route | clean | 0 router violations after the ECO; 204 nets over the antenna ratio (the antenna stage took 117 to 13 to 1 nets on the route before the ECO) | top-tall-drt-5, top-tall-antenna-test |
-| top sign-off, `tall_e` | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; slack, clocks, electrical, antenna and mutants open | top-tall-signoff-3 |
-| top DRC, LVS, IR | clean, 1.5% | 0 DRC (main rules), LVS pass, VDD 0.164%, VSS 0.168% | top-tall-signoff-3 |
-| top timing, `tall_e` | 10.016 ns | setup -3.941 ns (71 endpoints, through the ECO's hold buffers), hold -0.027 ns (5 endpoints) | top-tall-signoff-3 |
-| top timing, release build after the ECO | 10.016 ns | setup -1.159 ns (65 endpoints), hold -0.104 ns (2 endpoints); sign-off's slack, clocks, electrical, antenna and routing checks only | top-tall-release-preview-1 |
-| top clocks | slices balanced with their latency, slew 150 ps, port skew 0.5 ns | slices 0.15 to 0.66 ns early; 7 clock pins over 150 ps (1,012 ps); port skew 0.639 ns | runs/own_checks.rst, top-tall-signoff-3 |
-| fine pass | 4,877 cycles | 4,877 (`FIGURE fine_pass_cycles`, workload run) | CI |
-| slice size | about 17,000 cells | 22,080 synthesized (ENGINES = 12), 26,490 after routing | runs/slice_synth.rst |
-| top size | about 10,000 own cells | 17,390 synthesized without ABC buffers, 28,152 placed after the ECO (`tall_e`) | top-tall-signoff-3 |
-| utilization | slices 52%, top 50% (starting) | slice 52.0%; top 26.0% starting and 29.6% placed (`tall`), since 50% does not route (64,384 of overflow); 27% routes globally with worse hold | runs/top_congestion.rst (fourth attempt) |
-| outline | strip of about 5:1; die at most 7,128,400 um2 (top) and 816,600 um2 (slice) | 5,223.84 x 1,364.58 um at 50% (3.8:1), 5,223.84 x 1,489.32 um as built (3.5:1, 7,779,969 um2, open); slice 816,542 um2 | doc/plan.rst, slice-release-1 |
-| bench | twelve runs, BENCH PASS | 12 of 12 pass, coverage 99.9% of lines and 98.3% of branches | CI, top-tall-signoff-3 |
-| gate-level runs, top | every start passes | all 24 pass from seed1, seed2, seed3 and all ones | top-tall-signoff-3 |
-| mutants | 26 of 30, 14 of 20 control | top 25 of 30 (open) and 19 of 20; slice 27 of 30 and 17 of 20 | CI, runs/slice_signoff.rst |
-| ADC supply, flat timing, IR split | 12 mV, met flat, 1.5% a level | ADC supply 0.11 mV (pass); flat timing fails as sign-off does (setup -3.941 ns), ADC interface met at both corners; IR split VDD 0.049% + 0.164%, VSS 0.049% + 0.168% (pass) | runs/own_checks.rst (second pass) |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; slack, clocks, electrical, antenna, mutants and goals open | top-tall-release-1 |
+| top DRC, LVS, routing | clean | 0 DRC (main rules), LVS pass, 0 router violations | top-tall-release-1 |
+| top IR drop | 1.5% | VDD 0.210%, VSS 0.357% | top-tall-release-1 |
+| top timing | 10.016 ns | setup -1.167 ns at slow (62 endpoints), hold -0.433 ns slow and -0.208 ns fast (2 to 3 endpoints) | top-tall-release-1 |
+| top clocks | slew 150 ps, port skew 0.5 ns, slices balanced with their latency | 189 ps on 2 clock pins; port skew 0.649 ns slow, 0.407 ns typical; slice 1 0.863 ns late, slice 3 0.550 ns early | top-tall-release-1, top-tall-release-own-1 |
+| top slew and capacitance | the Liberty limits | 117 slew and 51 capacitance pins over at slow | top-tall-release-1 |
+| top antennas | none over the ratio | 2 nets (176 before the antenna stage) | top-tall-release-1 |
+| fine pass | 4,877 cycles | 4,877 (`FIGURE fine_pass_cycles`, workload run) | top-tall-release-1 |
+| power | (workload) | 165.4 mW, of which 124.0 mW in the macros and 17.5 mW in the clock tree | top-tall-release-1 |
+| slice size | about 17,000 cells | 22,080 synthesized (ENGINES = 12), 26,489 after routing | runs/slice_synth.rst, slice-release-1 |
+| top size | about 10,000 own cells | 18,739 synthesized (17,345 logic cells, 3,702 registers), 28,271 placed after the ECO and antenna stage | top-tall-release-1 |
+| utilization | slices 52%, top 50% (starting) | slice 52.0%; top 26.0% starting, since 50% does not route (64,384 of overflow); 27% routes globally with worse hold | runs/top_congestion.rst (fourth attempt) |
+| outline | strip of about 5:1; die at most 7,128,400 um2 (top) and 816,600 um2 (slice) | 5,223.84 x 1,489.32 um as built (3.5:1, 7,779,969 um2, open); slice 816,542 um2 | top-tall-release-1, slice-release-1 |
+| bench | twelve runs, BENCH PASS | 12 of 12 pass, coverage 99.87% of lines and 98.32% of branches | top-tall-release-1 |
+| gate-level runs, top | every start passes | all 24 pass from seed1, seed2, seed3 and all ones | top-tall-release-1 |
+| mutants | 26 of 30, 14 of 20 control | top 25 of 30 (open) and 19 of 20; slice 27 of 30 and 17 of 20 | top-tall-release-1, runs/mutants.rst |
+| clock gates | as the specification's table | 12 of 12 bench runs, every gate pulse as the table asks (RTL) | clock-gates-1 |
+| ADC supply, flat timing, IR split | 12 mV, met flat, 1.5% a level | ADC supply 0.11 mV (pass); flat timing fails as sign-off does, ADC interface met at both corners; IR split VDD 0.259%, VSS 0.406% for both levels (pass) | top-tall-release-own-1 |
 
 Figures come from the runs named, which runs/runs.csv describes.
 
@@ -76,7 +100,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with the ihp-sg13g2 platform, the IHP SG13
 ## Building and testing
 
 The test command is `make ci` (CI calls it through `.ci/run`, which installs what it uses). It runs the design and
-bench checks at both levels, the mutants at the top, the slice through global placement with the floorplan,
+bench checks at both levels, the mutants at the top, the clock gates against the specification's table on the RTL (`tb/clock_gates.sh`), the slice through global placement with the floorplan,
 scan and constraint checks, and `signoff run --early` on the placed slice and the synthesized top.
 
 | command | what it does |
