@@ -102,3 +102,17 @@ Not checked
   which adds to the 0.114 mV.
 - The ADC's own pins and their current, which are the figures of our views
   (run record *ADC views check*) until the RF team confirms them.
+
+Release 1.0 (run top-tall-release-own-1)
+----------------------------------------
+
+``make check-adc-supply`` on release 1.0's layout (``6_final.odb``, sha256
+b2eee8b9caeb352b, the database that sign-off read) gave the same route and
+figures as before:
+
+::
+
+   segment (um)                                 layer           mA     width          density          limit    use
+   (2466.92, 6.78) to (2471.92, 1.00)           TopMetal2   22.020     20 um      1.101 mA/um       16 mA/um   6.9%
+   drop at u_adc/VDDA: 0.114 mV (solver), limit 12 mV, pass
+   adc_supply: PASS (VDDA 0.11 mV, 6.9% of the current limit; VSSA 0.11 mV, 6.9% of the current limit at 22 mA)

@@ -79,3 +79,19 @@ with status 1::
 Not run: the typical corner, and any layout other than the signed-off one. The
 report lists the worst endpoints and boundary paths but does not judge them
 beyond the check's own verdict.
+
+Release 1.0 (run top-tall-release-own-1)
+----------------------------------------
+
+``make check-flat`` on release 1.0's layouts fails as sign-off does, with the
+same worst slacks, and the ADC interface is met at both corners:
+
+::
+
+   mode/corner   setup_wns  setup_tns   hold_wns   hold_tns adc_out_setup adc_out_hold adc_cfg_setup adc_cfg_hold
+   func/slow        -1.167    -30.765     -0.433     -0.462        4.813        1.214        4.885        1.048
+   func/fast         3.274      0.000     -0.208     -0.460        7.100        0.637        6.892        0.095
+   shift/slow       10.873      0.000     -0.433     -0.462       34.797        1.214       34.869        1.048
+   shift/fast       16.512      0.000     -0.208     -0.460       37.084        0.637       36.877        0.095
+
+The worst setup endpoints all start at ``u_merge/pair_low_mag[26]``.

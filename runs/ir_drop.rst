@@ -87,3 +87,20 @@ Not checked
 - Dynamic drop, which the specification does not ask for.
 - Power at other than the typical corner, since the analysis takes the
   workload's power at the typical corner.
+
+Release 1.0 (run top-tall-release-own-1)
+----------------------------------------
+
+``make check-ir`` on release 1.0's layouts, from ``build/handoff/reports/ir_drop.rpt``:
+
+::
+
+   rail   slice %    top %    sum %  limit %  verdict
+   VDD     0.0495   0.2098   0.2593        3  pass
+   VDDA         -   0.0095   0.0095        3  pass
+   VSS     0.0490   0.3568   0.4058        3  pass
+   VSSA         -   0.0095   0.0095        3  pass
+
+The top's VSS drop is about twice ``tall_e``'s (0.168%), worst at
+``clkbuf_6_36_0_clk_regs`` (2655.6, 869.8 um), in the main channel between
+the slices. It is still well inside the 1.5% of a level.
