@@ -272,3 +272,19 @@ have no ``pg_pin`` groups. No chip-level route was tried
 against the abstracts, and the abstracts were not run through DRC. The top's
 default ``TOP_VARIANT`` in the flow is ``base``, so the views of the layout
 signed off today need ``TOP_VARIANT=tall_e``.
+
+Release 1.0 (run top-tall-release-handoff-1)
+--------------------------------------------
+
+``make handoff`` and ``make check-handoff`` on release 1.0's layouts
+(``6_final`` of both levels): every check passed. The Liberty models' port
+slacks agree with flat timing to a picosecond:
+
+::
+
+   PASS siena_slice liberty timing slow: 549 port slacks within +0.001 ns (cand_drift[4] hold) of flat timing, limit 0.200 ns
+   PASS siena_acq liberty timing slow: 305 port slacks within -0.000 ns (reg_rdata[30] setup) of flat timing, limit 0.200 ns
+   PASS siena_acq liberty timing fast: 305 port slacks within +0.001 ns (scan_out[7] hold) of flat timing, limit 0.200 ns
+   check_handoff: PASS (gds, lef, liberty, netlist, spef, sdc of siena_slice, siena_acq in build/handoff)
+
+The broken copies were not run again on these views.
