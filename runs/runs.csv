@@ -101,3 +101,4 @@ top-tall-release-1,top,signoff,-1.167,-30.44,-0.433,0,0,7779969,"release 1.0: si
 top-tall-release-own-1,top,checks,,,,,,,"make -k own-checks on release 1.0's layouts: scan shift PASS (slice 4 chains of 813, top 8 of 2,088 to 2,089, 0 mismatches), reset PASS, IR split PASS (VDD 0.259%, VSS 0.406% for both levels), ADC supply PASS (0.11 mV, 6.9% of the current limit); flat timing FAIL as sign-off (setup -1.167, hold -0.433 slow, -0.208 fast), slice budgets FAIL (boundary setup -0.125 ns, hold 0.066 ns), clock budget FAIL (31 of 33 groups; registers 2.950 to 4.264 ns, slice 1 +0.863 ns, slice 3 -0.550 ns)"
 top-tall-release-handoff-1,top,handoff,,,,,,,"make handoff and make check-handoff on release 1.0's layouts: views of both levels written; check_handoff PASS, every Liberty port slack within 1 ps of flat timing (305 at the top, 549 at the slice, slow and fast)"
 top-tall-release-bars-1,top,signoff,-1.167,,-0.433,0,0,7779969,"signoff run --release on release 1.0's top: SIGNOFF FAIL, 25 checks pass (record included); mutants, antenna, slack, clocks, electrical and goals fail, since a release run counts each pending row as a miss"
+top-tall-eco-rounds-1,top,5_3_eco,-1.21,,-0.04,0,0,,"eco.tcl of commit c5f051d as the first ECO round from the release build's route (second build folder, slice and top up to 5_route copied): 239 buffers in 553 nets for slew and capacitance, 5 buffers and 43 resized for setup (+0.008 ns in its view), 46 hold buffers; 541 cells changed, 1,111 nets routed again, router clean after 2 h 55 min; at the second round's extraction setup -1.21 ns and hold -0.04 ns (func, corner-scaled, as sign-off)"

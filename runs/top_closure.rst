@@ -666,6 +666,22 @@ So the stage works on this top, but it takes two hours, nearly all of it in
 the router's late rounds on one thread. The shorts along the history banks'
 top edge were not traced further this session.
 
+The new first round from the route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new script was also run as the first round, from the release build's
+route (a second build folder with the slice and the top up to ``5_route``
+copied from the release build, commit c5f051d, run top-tall-eco-rounds-1).
+It put in 239 buffers for slew and capacitance, 5 for setup and 46 for hold,
+and read +0.008 ns of setup in its own view. It changed 541 cells and routed
+1,111 nets again, and its router took 2 hours 55 minutes to clear them (797
+violations after its 7th round, where the old first round had 153). The
+second round's extraction then read setup -1.21 ns and hold -0.04 ns, no
+better than the old first round's -1.159 ns. So estimating the new nets from
+placement lets the resizer buffer, but the placement estimate is as far from
+the routed wires as before, and the gain of the second and third rounds
+above comes from the extraction of the earlier round's nets.
+
 A third ECO round
 ~~~~~~~~~~~~~~~~~
 
