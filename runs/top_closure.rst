@@ -682,6 +682,21 @@ placement lets the resizer buffer, but the placement estimate is as far from
 the routed wires as before, and the gain of the second and third rounds
 above comes from the extraction of the earlier round's nets.
 
+An ECO round after the antenna stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To win back the hold that the antenna stage cost, the new script was run
+once more on release 1.0's antenna database (variant ``tall_f``, run
+top-tall-release-eco-after-antenna-test-1). It read setup -1.17 ns and hold
+-0.43 ns as sign-off does, put in 194 buffers for slew and capacitance, 5 for
+setup and 28 for hold, changed 262 cells and routed 495 nets again (router
+37 minutes). Hold was then met (+0.038 ns), but setup fell to -3.878 ns on 80
+endpoints (``u_accum/gen_set[0].gen_bank_sum[1].sample[2]`` drives 881 fF to
+``write_data[46]``), 104 slew and 32 capacitance pins were over at the slow
+corner with 8.2 ns at worst, and 35 nets broke the antenna rule again. A
+repair after the diodes therefore needs the estimate problem above solved
+first, and is not part of the flow.
+
 A third ECO round
 ~~~~~~~~~~~~~~~~~
 
