@@ -103,3 +103,4 @@ top-tall-release-handoff-1,top,handoff,,,,,,,"make handoff and make check-handof
 top-tall-release-bars-1,top,signoff,-1.167,,-0.433,0,0,7779969,"signoff run --release on release 1.0's top: SIGNOFF FAIL, 25 checks pass (record included); mutants, antenna, slack, clocks, electrical and goals fail, since a release run counts each pending row as a miss"
 top-tall-eco-rounds-1,top,5_3_eco,-1.21,,-0.04,0,0,,"eco.tcl of commit c5f051d as the first ECO round from the release build's route (second build folder, slice and top up to 5_route copied): 239 buffers in 553 nets for slew and capacitance, 5 buffers and 43 resized for setup (+0.008 ns in its view), 46 hold buffers; 541 cells changed, 1,111 nets routed again, router clean after 2 h 55 min; at the second round's extraction setup -1.21 ns and hold -0.04 ns (func, corner-scaled, as sign-off)"
 top-tall-release-eco-after-antenna-test-1,top,signoff,-3.878,,0.038,0,0,,"eco.tcl of commit c5f051d run once on release 1.0's antenna database (variant tall_f): before it setup -1.17 and hold -0.43 ns in the flow; 194 buffers in 500 nets for slew and capacitance, 5 for setup, 28 hold buffers; 262 cells changed, 495 nets routed again (router 37 min); signoff run --only slack,clocks,electrical,antenna,routing: setup -3.878 ns (80 endpoints), hold +0.038 ns, 104 slew and 32 capacitance pins at slow (worst 8.2 ns), 35 antenna nets; not kept"
+top-tall-eco-rounds-2,top,signoff,-0.883,-13.04,0.041,0,0,,"the committed flow's second ECO round after top-tall-eco-rounds-1 (58 cells, 129 nets, router 12 min), streamed with TOP_ANTENNA=0; signoff run --only slack,clocks,electrical,antenna,routing: setup -0.883 ns (37 endpoints, u_merge/pair_low_mag[31] to u_merge/peak_lag[0]), hold +0.041 ns, 52 slew and 20 capacitance pins at slow, clock slew 191 ps on 2 pins, port skew 0.625 ns, 217 antenna nets, routing passes"

@@ -682,6 +682,29 @@ placement lets the resizer buffer, but the placement estimate is as far from
 the routed wires as before, and the gain of the second and third rounds
 above comes from the extraction of the earlier round's nets.
 
+Its second round (58 cells, 129 nets, router 12 minutes) completed the flow
+as committed, and the database was streamed without the antenna stage and
+timed by sign-off's timing, clock, electrical, antenna and routing checks
+(run top-tall-eco-rounds-2):
+
+==========================  =====================  =====================
+check                       release 1.0            two new ECO rounds,
+                            (top-tall-release-1)   no antenna stage
+==========================  =====================  =====================
+setup, func, slow           -1.167 ns, 62          -0.883 ns, 37
+hold                        -0.433 ns slow         +0.041 ns
+slew / capacitance, slow    117 / 51 pins          52 / 20 pins
+clock slew, typical         189 ps, 2 pins         191 ps, 2 pins
+port-register skew, slow    0.649 ns               0.625 ns
+antenna nets                2                      217 (before the stage)
+routing                     pass                   pass
+==========================  =====================  =====================
+
+With the antenna stage's two hours, the top's ECO and antenna stages alone
+would now take about six hours, so ``make signoff`` at this flow does not fit
+in a session. DRC, LVS, IR and the function checks were not run on this
+database.
+
 An ECO round after the antenna stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

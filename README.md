@@ -29,7 +29,9 @@ skew, slew and capacitance, 2 antenna nets, the mutant bar (25 of 30) and the di
 Since the release, the timing ECO runs in two rounds that estimate the nets they change (runs/top_closure.rst,
 fourth pass). Tried on the release build's ECO database, a second and a third round took sign-off's setup from
 -1.159 to -0.586 and -0.489 ns and its hold from -0.104 to +0.040 and +0.025 ns (runs top-tall-release-eco2-test-1
-and -eco3-test-1). A build of the top with the new rounds from its route has not yet ended.
+and -eco3-test-1). Built from the route with both new rounds and timed without the antenna stage, the top reads
+setup -0.883 ns and hold +0.041 ns (run top-tall-eco-rounds-2), but the new first round's router took three hours,
+so the top's build at this flow no longer fits in a session.
 
 At the specification's 50% starting utilization the top does not route. A fourth attempt sized the main channel
 from the nets that cross it: 50% leaves 64,384 of overflow, and the densest outline that routes globally is 27%,
