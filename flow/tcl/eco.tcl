@@ -77,25 +77,13 @@ global_route -start_incremental
 # own, so every net that it split or created counted no wire (EST-0027), and
 # it could not buffer (RSZ-0075). Setup read +0.003 ns in the first ECO of the
 # release build and -1.159 ns at sign-off. Changed nets are estimated from
-# placement instead, with the layer values scaled by corner as sign-off scales
-# the extraction; the others keep the extraction. repair_timing would switch a
+# placement instead, with the wire values fitted to the extraction
+# (flow/tcl/wire_rc.tcl) and scaled by corner as sign-off scales it; the others
+# keep the extraction. repair_timing would switch a
 # routed design to its global-route estimate, which fails here (RSZ-0074), so
 # design_is_routed answers no while the repairs run.
-set scales {slow 1.12 fast 0.88 typ 1.0}
-set file [open $::env(PLATFORM_DIR)/setRC.tcl]
-foreach line [split [read $file] \n] {
-  if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer r c]} {
-    foreach corner $::env(CORNERS) {
-      set_layer_rc -corner $corner -layer $layer -resistance $r -capacitance [expr {$c * [dict get $scales $corner]}]
-    }
-  }
-  if {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line -> kind r c]} {
-    foreach corner $::env(CORNERS) {
-      set_wire_rc $kind -corner $corner -resistance $r -capacitance [expr {$c * [dict get $scales $corner]}]
-    }
-  }
-}
-close $file
+source flow/tcl/wire_rc.tcl
+set_fitted_wire_rc
 est::set_parasitics_src placement
 rename design_is_routed design_is_routed_flow
 proc design_is_routed {args} {

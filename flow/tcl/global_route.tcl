@@ -7,6 +7,15 @@ open_stage 4_cts
 set_thread_count $::env(NUM_CORES)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# wire parasitics as the kit's extraction gives them
+# With the platform's values the top's global-route estimate read setup
+# +0.04 ns where the extraction of the routed layout read -2.97 ns: its wire
+# capacitance came out at 0.66 of the extracted one over 27,205 nets, mainly
+# from Metal5 (0.086 fF/um against 0.218). flow/tcl/wire_rc.tcl holds values
+# fitted to the extraction, scaled by corner as sign-off scales it.
+source flow/tcl/wire_rc.tcl
+set_fitted_wire_rc
+
 # layer adjustments
 # By default Metal2 is left mostly to pin access. ROUTE_ADJUSTMENTS (layer and
 # value pairs) replaces that where a level needs the capacity.
