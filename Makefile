@@ -85,6 +85,19 @@ check-ir:
 check-adc-supply:
 	$(PYTHON) scripts/adc_supply.py --odb $(TOP_RESULTS)/$(CHECK_STAGE).odb --report build/handoff/reports/adc_supply.rpt
 
+# wire values for the estimates of global routing and the ECO, fitted to the
+# routed top's extraction (flow/tcl/wire_rc.tcl, generated): name the run
+# that built the stage in WIRE_RC_RUN
+WIRE_RC_STAGE ?= 5_route
+WIRE_RC_RUN ?= unnamed
+.PHONY: wire-rc
+wire-rc:
+	mkdir -p build/wire_rc
+	echo "read_db $(TOP_RESULTS)/$(WIRE_RC_STAGE).odb; write_def build/wire_rc/$(WIRE_RC_STAGE).def" > build/wire_rc/write_def.tcl
+	openroad -exit -no_init -no_splash build/wire_rc/write_def.tcl
+	$(PYTHON) scripts/wire_rc_fit.py --def build/wire_rc/$(WIRE_RC_STAGE).def --spef $(TOP_RESULTS)/$(WIRE_RC_STAGE).spef \
+	  --run $(WIRE_RC_RUN) --out flow/tcl/wire_rc.tcl
+
 # the flow's timing view against sign-off's, endpoint by endpoint
 VIEW_OUT = build/checks/view_agreement
 .PHONY: check-view-agreement

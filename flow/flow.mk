@@ -76,7 +76,7 @@ cts-slice: $(SLICE_RESULTS)/4_cts.odb
 route-slice: $(SLICE_RESULTS)/5_route.odb
 final-slice: $(SLICE_RESULTS)/6_final.gds
 
-ROUTE_SCRIPTS = flow/tcl/global_route.tcl flow/tcl/detail_route.tcl
+ROUTE_SCRIPTS = flow/tcl/global_route.tcl flow/tcl/detail_route.tcl flow/tcl/wire_rc.tcl
 
 $(SLICE_RESULTS)/4_cts.odb: $(call sha,$(SLICE_RESULTS)/3_place.odb flow/tcl/clock_tree.tcl)
 	$(call stage,$(SLICE_ORFS),flow/tcl/clock_tree.tcl,4_1_cts)
@@ -169,11 +169,11 @@ TOP_EMPTY_CELLS = RM_IHPSG13_[0-9]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE
 # (extraction in a session of its own, flow/tcl/extract.tcl)
 # The second round starts from the first one's extraction, where the first
 # round's new nets have their routed parasitics.
-$(TOP_RESULTS)/5_3_eco.odb: $(call sha,$(TOP_RESULTS)/5_route.odb flow/tcl/extract.tcl flow/tcl/eco.tcl)
+$(TOP_RESULTS)/5_3_eco.odb: $(call sha,$(TOP_RESULTS)/5_route.odb flow/tcl/extract.tcl flow/tcl/eco.tcl flow/tcl/wire_rc.tcl)
 	$(call stage,$(TOP_ORFS) EXTRACT_STAGE=5_route,flow/tcl/extract.tcl,5_3_extract)
 	$(call stage,$(TOP_ORFS) ECO_INPUT=5_route ECO_OUTPUT=5_3_eco,flow/tcl/eco.tcl,5_3_eco)
 
-$(TOP_RESULTS)/5_3_eco2.odb: $(call sha,$(TOP_RESULTS)/5_3_eco.odb flow/tcl/extract.tcl flow/tcl/eco.tcl)
+$(TOP_RESULTS)/5_3_eco2.odb: $(call sha,$(TOP_RESULTS)/5_3_eco.odb flow/tcl/extract.tcl flow/tcl/eco.tcl flow/tcl/wire_rc.tcl)
 	$(call stage,$(TOP_ORFS) EXTRACT_STAGE=5_3_eco,flow/tcl/extract.tcl,5_3_extract2)
 	$(call stage,$(TOP_ORFS) ECO_INPUT=5_3_eco ECO_OUTPUT=5_3_eco2,flow/tcl/eco.tcl,5_3_eco2)
 

@@ -44,6 +44,99 @@ proc worst_hold {} {
   return [expr {min($shift, [sta::worst_slack_cmd min])}]
 }
 
+# Register clock pins that sign-off's clock check fails
+# Sign-off holds register clock pins to 150 ps of slew at the typical corner,
+# and the registers on port paths to 0.5 ns of the mean clock arrival. On the
+# routed top, two flops of an accumulator write clock hung straight on a
+# level-4 net of the tree, 350 um from its buffer (190.8 ps), and the last
+# flop of a scan chain (u_accum/replay_row[319], ahead of scan_out[6]) sat on
+# a gated row clock 0.62 ns ahead of the mean (run top-tall-eco-rounds-2).
+# Both are mended here: a buffer beside such a flop, and delay buffers ahead
+# of an early port register. Slew is judged at the slow corner, where it is
+# about 1.25 times the typical one; arrivals are the slow corner's late ones,
+# which carry sign-off's 5% derate, so 0.4 ns here is 0.38 ns without it.
+set clock_slew_limit 0.17
+set port_skew_limit 0.40
+proc clock_pin_misses {} {
+  global clock_slew_limit port_skew_limit
+  set slow {}
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      continue
+    }
+    set sum [expr {$sum + $arrival}]
+    incr count
+    if {[get_property $pin slew_max] > $clock_slew_limit} {
+      lappend slow [get_full_name $pin]
+    }
+  }
+  if {$count == 0} {
+    error "eco: no register clock pin has an arrival"
+  }
+  set mean [expr {$sum / $count}]
+  # registers on port paths: the starts of paths to outputs, the ends of
+  # paths from inputs (clk and the scan ports aside, which sign-off's func
+  # mode holds at 0)
+  set registers {}
+  set inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_name $port}] {^(clk|scan_en|scan_mode)$}]
+  foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 50 -unique_paths_to_endpoint] {
+    dict set registers [get_full_name [get_property $path startpoint]] 1
+  }
+  foreach path [find_timing_paths -from [get_ports $inputs] -group_path_count 100000 -endpoint_path_count 1] {
+    dict set registers [get_full_name [get_property $path endpoint]] 1
+  }
+  set early {}
+  foreach name [dict keys $registers] {
+    if {[get_pins -quiet $name] eq ""} {
+      continue
+    }
+    set inst [[sta::sta_to_db_pin [get_pins $name]] getInst]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/CLK]
+    set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+    if {$offset < -$port_skew_limit} {
+      lappend early [list [get_full_name $pin] $offset]
+    } elseif {$offset > $port_skew_limit + 0.05} {
+      puts "eco: port register [get_full_name $pin] is [format %.3f $offset] ns late, which no buffer mends"
+    }
+  }
+  puts "eco: clock pins: mean arrival [format %.3f $mean] ns over $count registers, [dict size $registers] register pins on port paths"
+  return [list $mean $slow $early]
+}
+
+proc repair_clock_pins {mean slow early} {
+  global port_skew_limit
+  set added 0
+  foreach name $slow {
+    set pin [get_pins $name]
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    set before_slew [get_property $pin slew_max]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin] -location [list [microns $x] [microns $y]] \
+      -buffer_name clock_pin_buffer_${::output}_$added -net_name clock_pin_net_${::output}_$added
+    puts "eco: buffer beside $name (slew [format %.3f $before_slew] ns before, [format %.3f [get_property $pin slew_max]] ns estimated after)"
+    incr added
+  }
+  foreach entry $early {
+    lassign $entry name offset
+    set pin [get_pins $name]
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    set target [expr {$mean - $port_skew_limit / 2}]
+    for {set n 0} {$n < 4 && [get_property $pin arrival_max_rise] < $target} {incr n} {
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list $pin] -location [list [microns $x] [microns $y]] \
+        -buffer_name clock_pin_buffer_${::output}_$added -net_name clock_pin_net_${::output}_$added
+      incr added
+    }
+    puts "eco: $n delay buffers ahead of $name, [format %.3f $offset] to [format %.3f [expr {[get_property $pin arrival_max_rise] - $mean}]] ns from the mean"
+  }
+  return $added
+}
+
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/${input}_$corner.spef
 }
@@ -57,7 +150,10 @@ report_check_types -max_slew -max_capacitance -violators
 set setup_miss [expr {[sta::worst_slack_cmd max] < $::env(SETUP_SLACK_MARGIN)}]
 set hold_miss [expr {[worst_hold] < $hold_margin}]
 set electrical_miss [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
-if {!$setup_miss && !$hold_miss && !$electrical_miss} {
+lassign [clock_pin_misses] clock_mean clock_slow clock_early
+puts "eco: [llength $clock_slow] register clock pins over [expr {$clock_slew_limit * 1000}] ps, [llength $clock_early] port registers early"
+set clock_miss [expr {[llength $clock_slow] + [llength $clock_early] > 0}]
+if {!$setup_miss && !$hold_miss && !$electrical_miss && !$clock_miss} {
   puts "eco: nothing to repair"
   save_stage $output
   exit
@@ -94,6 +190,7 @@ proc design_is_routed {args} {
 # detail-routed database they need not meet at its pins (GRT-0703 in the
 # first round of the second release build), so setup repair keeps every
 # buffer. Hold is repaired without leave to break setup.
+puts "eco: [repair_clock_pins $clock_mean $clock_slow $clock_early] buffers on register clock pins"
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "sizeup,swap,buffer"
 repair_hold $hold_margin
