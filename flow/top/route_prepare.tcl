@@ -56,21 +56,6 @@ global_connect
 # repair's incremental reroute then ran for over 25 minutes without ending.
 set ::env(ROUTE_CONGESTION_ITERATIONS) 60
 
-# Metal5 along the history banks' pin edges
-# The banks' pins sit on their north edge, where the nets that cross over a
-# bank on Metal5 come down to Metal4 just outside it. In the antenna stage of
-# release 1.0, 60 of the router's 94 violations were Metal5 shorts in the
-# strip from the macro grid's last stripe (2 um to 7 um inside the edge) to
-# 5 um outside it, along x = 1,350 to 4,500 um (run
-# top-tall-release-antenna-test-1). Global routing counts every Metal5 track
-# there as free. The two routing cells on each side of the edge keep half.
-foreach bank [instances_of RM_IHPSG13_1P_1024x64_c2_bm_bist] {
-  set box [$bank getBBox]
-  set edge [expr {[$bank getOrient] eq "MX" ? [$box yMax] : [$box yMin]}]
-  set region [list [microns [$box xMin]] [expr {[microns $edge] - 14.4}] [microns [$box xMax]] [expr {[microns $edge] + 14.4}]]
-  set_global_routing_region_adjustment $region -layer Metal5 -adjustment 0.5
-}
-
 # Setup margin at global routing
 # With wire values fitted to the extraction, the global-route estimate of the
 # release layout read -2.52 ns on its worst path against -2.97 ns extracted
