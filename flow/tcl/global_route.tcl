@@ -40,6 +40,19 @@ if {[info exists ::env(ROUTE_CONGESTION_ITERATIONS)]} {
 }
 global_route -verbose -congestion_iterations $iterations -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/5_1_grt_congestion.rpt
+# antennas
+# Diodes and jumpers go in ahead of the repairs. Their incremental reroute
+# sent some nets far round (net16416, with ANTENNA_116: 995 um of
+# half-perimeter, 5,785 um routed in the release layout), and when they came
+# last, the stage's final estimate read setup -6.62 ns and 10.1 ns of slew on
+# such nets after the repairs had met +0.15 ns (run top-tall-fitted-rc-2).
+# Repaired afterwards, those nets get their buffers.
+# ROUTE_ANTENNAS=0 leaves them to the detailed-route stage.
+if {![info exists ::env(ROUTE_ANTENNAS)] || $::env(ROUTE_ANTENNAS)} {
+  repair_antennas -iterations 5 -ratio_margin 30
+  check_placement -verbose
+}
+
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -68,13 +81,6 @@ if {![info exists ::env(ROUTE_REPAIR)] || $::env(ROUTE_REPAIR)} {
   global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/5_1_grt_repair.rpt
   estimate_parasitics -global_routing
   report_modes
-}
-
-# antennas
-# ROUTE_ANTENNAS=0 leaves them to the detailed-route stage, for the same reason.
-if {![info exists ::env(ROUTE_ANTENNAS)] || $::env(ROUTE_ANTENNAS)} {
-  repair_antennas -iterations 5 -ratio_margin 30
-  check_placement -verbose
 }
 
 # filler before detailed routing, without decaps
