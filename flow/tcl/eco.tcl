@@ -242,6 +242,33 @@ foreach inst [[design_block] getInsts] {
 puts "eco: $changed new, resized or moved cells, [dict size $rerouted] nets routed again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${output}_congestion.rpt
 
+# A round that routes many nets again routes every net from its guide.
+# Rerouted among the routed wires, the first round's 1,111 nets took the
+# detailed router 2 h 55 min (run top-tall-eco-rounds-1), nearly all of it in
+# late rounds on one thread, where the whole top routes from its guides in
+# 27 to 49 minutes. Every signal net keeps its guide, so only the wires go.
+set full_reroute 500
+if {[info exists ::env(ECO_FULL_REROUTE_NETS)]} {
+  set full_reroute $::env(ECO_FULL_REROUTE_NETS)
+}
+if {[dict size $rerouted] > $full_reroute} {
+  set cleared 0
+  foreach net [[design_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      error "eco: net [$net getName] has no guide, so its wire cannot be taken out"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  puts "eco: more than $full_reroute nets to route again, so all $cleared routed signal nets route from their guides"
+}
+
 set end_iteration 64
 if {[info exists ::env(ROUTE_END_ITERATION)]} {
   set end_iteration $::env(ROUTE_END_ITERATION)
