@@ -104,3 +104,12 @@ top-tall-release-bars-1,top,signoff,-1.167,,-0.433,0,0,7779969,"signoff run --re
 top-tall-eco-rounds-1,top,5_3_eco,-1.21,,-0.04,0,0,,"eco.tcl of commit c5f051d as the first ECO round from the release build's route (second build folder, slice and top up to 5_route copied): 239 buffers in 553 nets for slew and capacitance, 5 buffers and 43 resized for setup (+0.008 ns in its view), 46 hold buffers; 541 cells changed, 1,111 nets routed again, router clean after 2 h 55 min; at the second round's extraction setup -1.21 ns and hold -0.04 ns (func, corner-scaled, as sign-off)"
 top-tall-release-eco-after-antenna-test-1,top,signoff,-3.878,,0.038,0,0,,"eco.tcl of commit c5f051d run once on release 1.0's antenna database (variant tall_f): before it setup -1.17 and hold -0.43 ns in the flow; 194 buffers in 500 nets for slew and capacitance, 5 for setup, 28 hold buffers; 262 cells changed, 495 nets routed again (router 37 min); signoff run --only slack,clocks,electrical,antenna,routing: setup -3.878 ns (80 endpoints), hold +0.038 ns, 104 slew and 32 capacitance pins at slow (worst 8.2 ns), 35 antenna nets; not kept"
 top-tall-eco-rounds-2,top,signoff,-0.883,-13.04,0.041,0,0,,"the committed flow's second ECO round after top-tall-eco-rounds-1 (58 cells, 129 nets, router 12 min), streamed with TOP_ANTENNA=0; signoff run --only slack,clocks,electrical,antenna,routing: setup -0.883 ns (37 endpoints, u_merge/pair_low_mag[31] to u_merge/peak_lag[0]), hold +0.041 ns, 52 slew and 20 capacitance pins at slow, clock slew 191 ps on 2 pins, port skew 0.625 ns, 217 antenna nets, routing passes"
+top-tall-wire-rc-fit-1,top,5_route,,,,,,,"scripts/wire_rc_fit.py on release 1.0's route (5_route, DEF written from the database) and its extraction (5_route.spef of top-tall-eco-rounds-1, unscaled): 24,783 nets over 5 um; C per um Metal2 0.151, Metal3 0.212, Metal4 0.151, Metal5 0.218, TopMetal1 0.105 fF (platform 0.169, 0.183, 0.166, 0.086, none); R 0.43 to 0.44 ohm/um on Metal2 to Metal5, 20.1 ohm a via; R2 0.978 (C) and 0.9997 (R). The global-route estimate of the same layout read wire C 0.66 of the extraction and setup +0.04 ns against -2.97 ns extracted; with the fitted values 0.98 and -2.52 ns. Stops on a corner-scaled SPEF (5_route_slow.spef)"
+top-tall-fitted-rc-1,top,5_1_grt,,,,66,,,"third build folder (slice and top to 4_cts copied from release 1.0's build), commit 34d98a1: fitted wire values at global route, 0.3 ns setup margin, Metal5 halved in the two routing-cell rows either side of the history banks' pin edge; global route ended with 66 of overflow (0 without the halving), stopped at its repair"
+slice-fitted-rc-1,slice,signoff,1.532,,0.042,0,0,816542,"the slice rebuilt from its tree with the fitted wire values at global route (commit 21c5ad3): global-route estimate -0.61 ns before repair, +0.15 after; signoff run --record: SIGNOFF PASS, 29 checks (release 1.0: setup +0.832, hold +0.066 ns)"
+top-tall-clock-eco-test-1,top,signoff,-0.334,-1.236,0.015,0,0,,"eco.tcl with the register clock-pin repair (commit 8686f4d's, copied) as a third round on top-tall-eco-rounds-2's database (variant tall_k): 2 buffers beside flops on a level-4 write-clock net, 11 delay buffers ahead of 3 early port registers, 217 cells changed, 423 nets routed again (router 4 min); signoff run --only slack,clocks,electrical,antenna,routing: clocks pass (slew 120.8 ps, port skew 0.406 ns), setup -0.334 ns (10 endpoints), hold +0.015 ns fast, 43 slew and 7 capacitance pins at slow, 221 antenna nets, routing passes"
+top-tall-fitted-rc-2,top,5_3_eco,-5.63,-7.56,-1.53,0,,,"the third build folder again, commit 21c5ad3 (fitted wire values, no Metal5 halving, diodes after the repairs): global-route estimate +0.15 ns after the repairs and -6.62 ns (10.1 ns slew on nets with diodes) after the antenna repair; detailed route 26.6 min to 0 violations; extracted route setup -5.63 ns (TNS -7.56), hold -1.53 ns; first ECO round (incremental) 813 cells, 1,542 nets routed again, 686 router violations after 6 rounds in 48 min, stopped"
+top-tall-antenna-first-1,top,5_route,-3.04,-3.88,-1.66,0,0,,"global_route.tcl with the diodes ahead of the repairs (commit d488f3b's, copied) from the same tree (variant tall_g): estimate -4.51 ns at the stage's end; detailed route 34.6 min to 0 violations; extracted route setup -3.04 ns (TNS -3.88), hold -1.66 ns"
+top-tall-antenna-stage-test-1,top,5_4_antenna,,,,,,,"the committed antenna stage on top-tall-clock-eco-test-1's database (variant tall_k): 221 nets, 408 diodes, 221 nets routed again; router 7,867, 811, 608, 247, 174, 135, 113, 101, 91, 91 violations in its first ten rounds, the tenth 25 min 44 s on one thread; stopped in its eleventh round after 47 min"
+top-tall-antenna-keep-test-1,top,5_4_antenna,,,,,,,"the antenna stage with the diode nets' wires kept (variant tall_k2): router 7,867, 811, 608 violations in its first three rounds, as with the wires taken out; stopped"
+top-tall-antenna-stage-test-2,top,5_4_antenna,,,,,,,"the committed antenna stage with the router's report after every round, stopped after nine (variant tall_k3): 91 violations left, so the stage kept its input; 61 of them at x 1,700 to 1,800 um and y 450 to 550 um (the main channel under slice 1's south-east corner and the 42 um gap to the first accumulator column, Metal2 to Metal5), 30 Metal5 shorts along the history banks' pin edge at x 1,500 to 2,300 um; cell density in a 168 x 128 um box there 58%, as elsewhere in the channel (55 to 57%)"

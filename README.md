@@ -112,6 +112,7 @@ scan and constraint checks, and `signoff run --early` on the placed slice and th
 | `make place` | both levels through detailed placement; `make check-floorplan` holds them to the floorplan targets |
 | `make final-top TOP_VARIANT=tall` | the top as built for sign-off (26% starting utilization), through the two rounds of the timing ECO and the antenna stage to GDS (`TOP_ECO=1` runs one round and `TOP_ECO=0` none; `TOP_ANTENNA=0` leaves the antenna stage out) |
 | `make signoff` | rebuilds both levels to GDS, runs `signoff` at each (the slice's run beside the top's layout) and the project's own checks (`make -k own-checks`), outside CI |
+| `make wire-rc TOP_VARIANT=tall WIRE_RC_RUN=...` | fits the wire values of the global-route and ECO estimates to a routed top's extraction and writes `flow/tcl/wire_rc.tcl` (generated; runs/top_closure.rst, fifth pass); `scripts/route_usage.py` reads a routed DEF for the main channel's track use and the nets routed far round |
 | `make check-view-agreement TOP_VARIANT=...` | compares the flow's timing view of a routed top with sign-off's, the worst 20 setup and hold endpoints of each mode within 2% of the period (runs/view_agreement.rst) |
 | `make views check-views` | regenerates and checks the ADC views |
 | `make handoff` | writes the hand-off views of both levels into `build/handoff/` from the signed-off databases: GDS, abstract LEF, netlist, SPEF per corner, Liberty at slow, typical and fast, SDC per mode (doc/integration.rst) |
