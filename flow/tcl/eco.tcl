@@ -190,10 +190,27 @@ proc design_is_routed {args} {
 # detail-routed database they need not meet at its pins (GRT-0703 in the
 # first round of the second release build), so setup repair keeps every
 # buffer. Hold is repaired without leave to break setup.
-puts "eco: [repair_clock_pins $clock_mean $clock_slow $clock_early] buffers on register clock pins"
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "sizeup,swap,buffer"
-repair_hold $hold_margin
+# ECO_REPAIRS names the repairs of a round (default all four), so that a
+# round can be tried with some of them. A first round with only the clock
+# pins and hold still changed 694 cells of the routed top and left its
+# router over 1,000 violations after 25 minutes (run top-tall-eco-split-test-1).
+set repairs {clock design setup hold}
+if {[info exists ::env(ECO_REPAIRS)]} {
+  set repairs $::env(ECO_REPAIRS)
+}
+puts "eco: repairs in this round: $repairs"
+if {"clock" in $repairs} {
+  puts "eco: [repair_clock_pins $clock_mean $clock_slow $clock_early] buffers on register clock pins"
+}
+if {"design" in $repairs} {
+  repair_design -slew_margin 20 -cap_margin 20
+}
+if {"setup" in $repairs} {
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "sizeup,swap,buffer"
+}
+if {"hold" in $repairs} {
+  repair_hold $hold_margin
+}
 remove_unplaceable_buffers $before
 rename design_is_routed {}
 rename design_is_routed_flow design_is_routed
@@ -241,33 +258,6 @@ foreach inst [[design_block] getInsts] {
 }
 puts "eco: $changed new, resized or moved cells, [dict size $rerouted] nets routed again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${output}_congestion.rpt
-
-# A round that routes many nets again routes every net from its guide.
-# Rerouted among the routed wires, the first round's 1,111 nets took the
-# detailed router 2 h 55 min (run top-tall-eco-rounds-1), nearly all of it in
-# late rounds on one thread, where the whole top routes from its guides in
-# 27 to 49 minutes. Every signal net keeps its guide, so only the wires go.
-set full_reroute 500
-if {[info exists ::env(ECO_FULL_REROUTE_NETS)]} {
-  set full_reroute $::env(ECO_FULL_REROUTE_NETS)
-}
-if {[dict size $rerouted] > $full_reroute} {
-  set cleared 0
-  foreach net [[design_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      error "eco: net [$net getName] has no guide, so its wire cannot be taken out"
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr cleared
-    }
-  }
-  puts "eco: more than $full_reroute nets to route again, so all $cleared routed signal nets route from their guides"
-}
 
 set end_iteration 64
 if {[info exists ::env(ROUTE_END_ITERATION)]} {
