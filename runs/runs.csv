@@ -113,3 +113,8 @@ top-tall-antenna-first-1,top,5_route,-3.04,-3.88,-1.66,0,0,,"global_route.tcl wi
 top-tall-antenna-stage-test-1,top,5_4_antenna,,,,,,,"the committed antenna stage on top-tall-clock-eco-test-1's database (variant tall_k): 221 nets, 408 diodes, 221 nets routed again; router 7,867, 811, 608, 247, 174, 135, 113, 101, 91, 91 violations in its first ten rounds, the tenth 25 min 44 s on one thread; stopped in its eleventh round after 47 min"
 top-tall-antenna-keep-test-1,top,5_4_antenna,,,,,,,"the antenna stage with the diode nets' wires kept (variant tall_k2): router 7,867, 811, 608 violations in its first three rounds, as with the wires taken out; stopped"
 top-tall-antenna-stage-test-2,top,5_4_antenna,,,,,,,"the committed antenna stage with the router's report after every round, stopped after nine (variant tall_k3): 91 violations left, so the stage kept its input; 61 of them at x 1,700 to 1,800 um and y 450 to 550 um (the main channel under slice 1's south-east corner and the 42 um gap to the first accumulator column, Metal2 to Metal5), 30 Metal5 shorts along the history banks' pin edge at x 1,500 to 2,300 um; cell density in a 168 x 128 um box there 58%, as elsewhere in the channel (55 to 57%)"
+slice-antenna-first-1,slice,signoff,1.534,,0.041,0,0,816542,"the slice rebuilt from its tree with commit ae9c2d4's global route (fitted wire values, diodes ahead of the repairs), third build folder; signoff run --record: SIGNOFF PASS, 29 checks"
+top-tall-fitted-rc-3,top,5_route,-0.16,-0.33,-1.67,0,0,,"the third build folder at commit ae9c2d4 (fitted wire values, 0.3 ns setup margin, diodes ahead of the repairs), from the tree of release 1.0: global-route estimate -14.30 ns before its repairs and +0.15 ns at the stage's end (TNS 0); detailed route 28.7 min to 0 violations; extracted route setup -0.16 ns (TNS -0.33 ns), hold -1.67 ns (left to the ECO). First ECO round (845 cells, 1,588 nets, every net routed again from its guide): 46,392, then 17,899, 16,973, 3,576, 1,962, 1,766, 1,722 router violations, still over 1,600 after 10 rounds and 1 h 15 min"
+top-tall-eco-full-reroute-1,top,5_3_eco,,,,,,,"the first ECO round of commit ae9c2d4 (every signal net routed again from its guide past 500 rerouted nets) on top-tall-antenna-first-1's route (variant tall_g): 14 clock-pin buffers, 119 buffers for slew and capacitance, 163 hold buffers; 870 cells, 1,645 nets; router 38,372, 13,688, 12,568, 2,694, 1,659, 1,271, 1,076, 925, 811, 753, 461, 290, 264, 240, 204, 202 violations in 16 rounds over 2 h 20 min, no faster than the incremental rounds"
+top-tall-eco-split-test-1,top,5_3_eco,,,,,,,"a first ECO round with only the clock pins and hold (ECO_REPAIRS, eco.tcl copied from main) on top-tall-fitted-rc-3's route (variant tall_h), rerouted incrementally: 14 clock-pin buffers and 102 hold buffers (529 endpoints), but 694 cells counted as changed and 1,290 nets routed again; router 39,906 violations in its first round, 1,044 after six rounds, about 25 minutes in"
+top-tall-clock-eco-test-2,top,signoff,-0.334,-1.236,0.015,0,,7779969,"full signoff run on top-tall-clock-eco-test-1's layout (variant tall_k: release 1.0's route, two ECO rounds of commit c5f051d, a third with the clock-pin repair and the fitted values; no antenna stage), GDS merged afterwards: 19 checks pass; clocks pass but for the pending row that no longer matches; open: slack (setup -0.334 ns), electrical (43/7 at slow), antenna (221 nets), mutants (25 of 30), goals (die area); size, equiv, gatesim, drc and lvs were run again once the netlist and GDS were in place (see the next row); 165.6 mW"
