@@ -118,3 +118,4 @@ top-tall-fitted-rc-3,top,5_route,-0.16,-0.33,-1.67,0,0,,"the third build folder 
 top-tall-eco-full-reroute-1,top,5_3_eco,,,,,,,"the first ECO round of commit ae9c2d4 (every signal net routed again from its guide past 500 rerouted nets) on top-tall-antenna-first-1's route (variant tall_g): 14 clock-pin buffers, 119 buffers for slew and capacitance, 163 hold buffers; 870 cells, 1,645 nets; router 38,372, 13,688, 12,568, 2,694, 1,659, 1,271, 1,076, 925, 811, 753, 461, 290, 264, 240, 204, 202 violations in 16 rounds over 2 h 20 min, no faster than the incremental rounds"
 top-tall-eco-split-test-1,top,5_3_eco,,,,,,,"a first ECO round with only the clock pins and hold (ECO_REPAIRS, eco.tcl copied from main) on top-tall-fitted-rc-3's route (variant tall_h), rerouted incrementally: 14 clock-pin buffers and 102 hold buffers (529 endpoints), but 694 cells counted as changed and 1,290 nets routed again; router 39,906 violations in its first round, 1,044 after six rounds, about 25 minutes in"
 top-tall-clock-eco-test-2,top,signoff,-0.334,-1.236,0.015,0,,7779969,"full signoff run on top-tall-clock-eco-test-1's layout (variant tall_k: release 1.0's route, two ECO rounds of commit c5f051d, a third with the clock-pin repair and the fitted values; no antenna stage), GDS merged afterwards: 19 checks pass; clocks pass but for the pending row that no longer matches; open: slack (setup -0.334 ns), electrical (43/7 at slow), antenna (221 nets), mutants (25 of 30), goals (die area); size, equiv, gatesim, drc and lvs were run again once the netlist and GDS were in place (see the next row); 165.6 mW"
+top-tall-eco-diag-1,top,5_3_eco,,,,,,,"top-tall-eco-split-test-1's round (clock pins and hold) on top-tall-fitted-rc-3's route again (variant tall_i), stopped after legalization with every changed cell listed: all 694 are new, none resized or moved; 680 are sg13g2_dlygate4sd3_1 hold cells (459 at the top level, 97 in the history bank 2 wrapper, 52 in u_accum, the rest in accumulator bank wrappers) and 14 clock-pin buffers, while repair_timing -hold reported 102 hold buffers for 529 endpoints"
