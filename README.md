@@ -26,12 +26,19 @@ main rules, LVS, routing, IR drop, equivalence, the gate-level runs and the stru
 in `signoff/pending` with their figures: setup (-1.167 ns) and hold (-0.433 ns), clock slew and port-register
 skew, slew and capacitance, 2 antenna nets, the mutant bar (25 of 30) and the die-area goal.
 
-Since the release, the timing ECO runs in two rounds that estimate the nets they change (runs/top_closure.rst,
-fourth pass). Tried on the release build's ECO database, a second and a third round took sign-off's setup from
--1.159 to -0.586 and -0.489 ns and its hold from -0.104 to +0.040 and +0.025 ns (runs top-tall-release-eco2-test-1
-and -eco3-test-1). Built from the route with both new rounds and timed without the antenna stage, the top reads
-setup -0.883 ns and hold +0.041 ns (run top-tall-eco-rounds-2), but the new first round's router took three hours,
-so the top's build at this flow no longer fits in a session.
+Since the release, the global-route and ECO stages time with wire values fitted to the kit's extraction
+(`flow/tcl/wire_rc.tcl`, from `scripts/wire_rc_fit.py`): the platform's values put the top's wire capacitance at
+0.66 of the extracted one, Metal5 at 0.086 against 0.218 fF/um. With them, and with the antenna diodes put in
+ahead of the global-route repairs, the routed top reads setup -0.16 ns before any ECO, against -2.97 ns at
+release 1.0 (run top-tall-fitted-rc-3; runs/top_closure.rst, fifth pass). The ECO now also mends the register
+clock pins that fail sign-off's clock check. On a test layout (release 1.0's route, two rounds of the earlier
+ECO and a third of the new one, no antenna stage) a full sign-off run gives setup -0.334 ns, hold +0.015 ns,
+the clock check passing, 43 slew and 7 capacitance pins, 221 antenna nets, and DRC and LVS passing (runs
+top-tall-clock-eco-test-2 and -3). No layout built end to end by the committed flow carries these changes yet:
+the first ECO round on the new route has to mend the tree's hold at 529 SRAM inputs with about 680 delay
+cells, and its detailed route did not finish within the session, incremental or from the guides. The antenna
+stage's router stalls where the main channel meets the gap between slice 1 and the first accumulator column
+(runs top-tall-antenna-stage-test-1 and -2). So `make signoff` at this flow does not fit in a session.
 
 At the specification's 50% starting utilization the top does not route. A fourth attempt sized the main channel
 from the nets that cross it: 50% leaves 64,384 of overflow, and the densest outline that routes globally is 27%,
