@@ -128,3 +128,60 @@ power (workload)                  20.7 mW              20.70 mW
 The sign-off run was made twice in that build, once when ``make signoff``
 first reached it and once when the run was resumed after the top's global
 route was changed (the slice's inputs were the same). Both passed.
+
+With the fifth pass's global route
+----------------------------------
+
+The slice was rebuilt from its tree by the global-route stage of commit
+ae9c2d4 (wire values fitted to the extraction, antenna diodes ahead of the
+repairs) in the third build folder, and ``make signoff-slice`` was run on it
+(run slice-antenna-first-1). Excerpt of its output::
+
+
+With the fifth pass's global route
+----------------------------------
+
+The slice was rebuilt from its tree by the global-route stage of commit
+ae9c2d4 (wire values fitted to the extraction, antenna diodes ahead of the
+repairs) in the third build folder, and ``make signoff-slice`` was run on it
+(run slice-antenna-first-1). Excerpt of its output::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  design       14 of 14 items passed, 1 s
+  PASS  size         2 of 2 items passed, 4 s
+  PASS  structure    7 of 7 items passed, 14 s
+  PASS  crossings    4 of 4 items passed, 26 s
+  PASS  placement    3 of 3 items passed, 54 s
+  PASS  grid         7 of 7 items passed, 60 s
+  PASS  equiv        6 of 6 items passed, 70 s
+  PASS  parasitics   3 of 3 items passed, 71 s
+  PASS  electrical   19 of 19 items passed, 72 s
+  PASS  corners      12 of 12 items passed, 72 s
+  PASS  slack        39 of 39 items passed, 72 s
+  PASS  constrained  19 of 19 items passed, 167 s
+  PASS  exceptions   3 of 3 items passed, 167 s
+  PASS  clocks       10 of 10 items passed, 167 s
+  PASS  sdc          20 of 20 items passed, 167 s
+  PASS  routing      6 of 6 items passed, 205 s
+  PASS  antenna      1 of 1 items passed, 216 s
+  PASS  lvs          10 of 10 items passed, 322 s
+  PASS  macros       7 of 7 items passed, 393 s
+  PASS  bench        15 of 15 items passed, 496 s
+  PASS  coverage     3 of 3 items passed, 523 s
+  PASS  power        3 of 3 items passed, 594 s
+  PASS  gatesim      24 of 24 items passed, 642 s
+  PASS  ir           2 of 2 items passed, 647 s
+  PASS  rtl          7 of 7 items passed, 676 s
+  PASS  drc          3 of 3 items passed, 703 s
+  PASS  mutants      2 of 2 items passed, 727 s
+  PASS  goals        1 of 1 items passed, 0 s
+  SIGNOFF PASS siena_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  wire_length_um=1.193e+06
+  power_mw=20.703
+  setup_slack_ns=1.5335
+  hold_slack_ns=0.040999
+
+Setup is +1.534 ns against +0.832 ns at release 1.0 (slice-release-1), hold
++0.041 ns against +0.066 ns. An earlier rebuild of the same session, with the
+fitted values but the diodes after the repairs, also passed (run
+slice-fitted-rc-1, setup +1.532 ns, hold +0.042 ns).
