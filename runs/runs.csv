@@ -120,4 +120,4 @@ top-tall-eco-split-test-1,top,5_3_eco,,,,,,,"a first ECO round with only the clo
 top-tall-clock-eco-test-2,top,signoff,-0.334,-1.236,0.015,0,,7779969,"full signoff run on top-tall-clock-eco-test-1's layout (variant tall_k: release 1.0's route, two ECO rounds of commit c5f051d, a third with the clock-pin repair and the fitted values; no antenna stage), GDS merged afterwards: 19 checks pass; clocks pass but for the pending row that no longer matches; open: slack (setup -0.334 ns), electrical (43/7 at slow), antenna (221 nets), mutants (25 of 30), goals (die area); size, equiv, gatesim, drc and lvs were run again once the netlist and GDS were in place (see the next row); 165.6 mW"
 top-tall-eco-diag-1,top,5_3_eco,,,,,,,"top-tall-eco-split-test-1's round (clock pins and hold) on top-tall-fitted-rc-3's route again (variant tall_i), stopped after legalization with every changed cell listed: all 694 are new, none resized or moved; 680 are sg13g2_dlygate4sd3_1 hold cells (459 at the top level, 97 in the history bank 2 wrapper, 52 in u_accum, the rest in accumulator bank wrappers) and 14 clock-pin buffers, while repair_timing -hold reported 102 hold buffers for 529 endpoints"
 top-tall-clock-eco-test-3,top,signoff,,,,,0,7779969,"signoff run --only size,equiv,gatesim,drc,lvs on top-tall-clock-eco-test-1's layout once its GDS was merged (do-gds) and the synthesized netlist copied beside it: all five pass (DRC on the kit's main rules 812 s, LVS 700 s)"
-top-tall-hold-grt-1,top,5_1_grt,-2.72,-48.06,-0.44,0,,,"global route of commit d488f3b with ROUTE_HOLD_REPAIR=1 from top-tall-fitted-rc-3's tree (variant tall_j): setup +0.154 ns after its repair, then the hold repair (775 endpoints, -1.667 ns, TNS -145.96, at SRAM inputs; leave to break setup) reached -0.429 ns and took setup to -2.72 ns (TNS -48.06 ns) at the stage's end; detailed route 18.0 min to 0 violations; extracted route setup -3.28 ns (TNS -62.38 ns), hold -0.45 ns"
+top-tall-hold-grt-1,top,5_1_grt,-2.72,-48.06,-0.44,0,,,"global route of commit d488f3b with ROUTE_HOLD_REPAIR=1 from top-tall-fitted-rc-3's tree (variant tall_j): setup +0.154 ns after its repair, then the hold repair (775 endpoints, -1.667 ns, TNS -145.96, at SRAM inputs; leave to break setup) reached -0.429 ns and took setup to -2.72 ns (TNS -48.06 ns) at the stage's end; detailed route 18.0 min to 0 violations; extracted route setup -3.28 ns (TNS -62.38 ns), hold -0.45 ns; its first ECO round (eco.tcl of commit 302d954) changed 215 cells and routed 430 nets again, and its router still had 319 violations after 9 rounds (505, 415, 374, 347, 319 in the last five), about 15 minutes in; stopped"
