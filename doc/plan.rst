@@ -687,6 +687,16 @@ finding or a failing test, and is recorded with it.
        ``top-tall-signoff-1``) found 16 of 5,713 macro inputs different from
        the netlist and the RTL, all of them the slices' ``scan_in`` pins,
        which the flow had rewired.
+   * - The two broadcast checks in ``replay_scheduler`` that compare a wing
+       register with the word issued four edges before hold only from the
+       fourth edge after a reset. A four-flop line that the same asynchronous
+       reset clears counts those edges. The line and the checks are left out
+       of synthesis, and the synthesized netlist is unchanged.
+     - In the bench run ``reset`` the first check failed on edge A + 2 after a
+       reset that spans one rising edge or none, in a coarse replay and in a
+       fine pass. ``$past`` samples on every edge, in reset or not, so the
+       check compared the cleared wing with the word issued before the reset.
+       In scan mode a reset between two edges is seen on no edge at all.
 
 .. list-table::
    :header-rows: 1
@@ -1297,7 +1307,9 @@ that the model writes into tests/cases/. Its twelve runs are:
    * - ``no_signal``
      - zero input, and noise below ``PEAK_MIN``, each with found = 0
    * - ``reset``
-     - reset in mid-traffic and an access in the first cycle after it
+     - reset in mid-traffic, resets over one rising edge or none (with
+       ``scan_mode`` at 0 and 1) in a coarse replay and in a fine pass, and an
+       access in the first cycle after each
    * - ``skirt``
      - a skirt beside the first path at a ratio of 0.25, and drift refined
        over three fine passes

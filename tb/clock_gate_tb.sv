@@ -198,32 +198,42 @@ module slice_gate_monitor #(
     forget();
   end
 
+  // A reset that falls and rises between two falling edges is sampled low by no
+  // check, so its fall is held for the next one.
+  bit reset_seen;
+
+  always @(negedge rst_n)
+    reset_seen = 1'b1;
+
   always @(negedge clk) begin
     bit taken;
     bit closing;
+    bit live;
 
     edge_number++;
+    live = rst_n && !reset_seen;
+    reset_seen = 1'b0;
 
     // the edge just past
     for (int w = 0; w < 8; w++) begin
-      compare($sformatf("code word %0d", w), code_count[w] - code_checked[w], rst_n && code_expected[w]);
+      compare($sformatf("code word %0d", w), code_count[w] - code_checked[w], live && code_expected[w]);
       code_checked[w] = code_count[w];
     end
-    compare("code window", window_count - window_checked, rst_n && window_expected);
+    compare("code window", window_count - window_checked, live && window_expected);
     window_checked = window_count;
     for (int e = 0; e < ENGINES; e++) begin
       compare($sformatf("engine %0d input stage", e), stage_count[e] - stage_checked[e],
-              rst_n && covers(edge_number, stage_first[e], stage_last[e]));
-      compare($sformatf("engine %0d running total", e), total_count[e] - total_checked[e], rst_n && total_expected[e]);
-      compare($sformatf("engine %0d hold", e), hold_count[e] - hold_checked[e], rst_n && hold_expected[e]);
+              live && covers(edge_number, stage_first[e], stage_last[e]));
+      compare($sformatf("engine %0d running total", e), total_count[e] - total_checked[e], live && total_expected[e]);
+      compare($sformatf("engine %0d hold", e), hold_count[e] - hold_checked[e], live && hold_expected[e]);
       stage_checked[e] = stage_count[e];
       total_checked[e] = total_count[e];
       hold_checked[e] = hold_count[e];
     end
-    compare("rotator", rotator_count - rotator_checked, rst_n && covers(edge_number, rotator_first, rotator_last));
+    compare("rotator", rotator_count - rotator_checked, live && covers(edge_number, rotator_first, rotator_last));
     rotator_checked = rotator_count;
 
-    if (!rst_n) begin
+    if (!live) begin
       forget();
     end else begin
       // answers
@@ -337,16 +347,27 @@ module history_gate_monitor (
     read_two_before = '0;
   end
 
+  // A reset that falls and rises between two falling edges is sampled low by no
+  // check, so its fall is held for the next one.
+  bit reset_seen;
+
+  always @(negedge rst_n)
+    reset_seen = 1'b1;
+
   // a row is clocked on the edge after its bank was read
   always @(negedge clk) begin
+    bit live;
+
     edge_number++;
+    live = rst_n && !reset_seen;
+    reset_seen = 1'b0;
     for (int i = 0; i < BANKS; i++) begin
       clock_gate_report::compare(unit, $sformatf("row %0d", i), edge_number, row_count[i] - row_checked[i],
-                                 rst_n && read_two_before[i]);
+                                 live && read_two_before[i]);
       row_checked[i] = row_count[i];
     end
-    read_two_before = rst_n ? read_before : '0;
-    read_before = rst_n ? bank_read : '0;
+    read_two_before = live ? read_before : '0;
+    read_before = live ? bank_read : '0;
   end
 
 endmodule
@@ -432,27 +453,38 @@ module accumulator_gate_monitor (
     bank_history = '{default: '0};
   end
 
+  // A reset that falls and rises between two falling edges is sampled low by no
+  // check, so its fall is held for the next one.
+  bit reset_seen;
+
+  always @(negedge rst_n)
+    reset_seen = 1'b1;
+
   // The row is clocked on the edge after a read of its set. A lane's sum is registered on the
   // fourth edge after its word is sampled here, and the write stage is clocked once more to drop
   // the bank writes.
   always @(negedge clk) begin
+    bit live;
+
     edge_number++;
+    live = rst_n && !reset_seen;
+    reset_seen = 1'b0;
     for (int s = 0; s < 2; s++) begin
       clock_gate_report::compare(unit, $sformatf("set %0d row", s), edge_number, row_count[s] - row_checked[s],
-                                 rst_n && read_history[1][s]);
+                                 live && read_history[1][s]);
       clock_gate_report::compare(unit, $sformatf("set %0d write stage", s), edge_number,
-                                 write_count[s] - write_checked[s], rst_n && (lane_history[3][s] || bank_history[4][s]));
+                                 write_count[s] - write_checked[s], live && (lane_history[3][s] || bank_history[4][s]));
       row_checked[s] = row_count[s];
       write_checked[s] = write_count[s];
     end
     for (int d = 4; d > 0; d--) begin
-      lane_history[d] = rst_n ? lane_history[d - 1] : '0;
-      bank_history[d] = rst_n ? bank_history[d - 1] : '0;
+      lane_history[d] = live ? lane_history[d - 1] : '0;
+      bank_history[d] = live ? bank_history[d - 1] : '0;
     end
-    lane_history[0] = rst_n ? set_lanes : '0;
-    bank_history[0] = rst_n ? bank_lanes : '0;
-    read_history[1] = rst_n ? read_history[0] : '0;
-    read_history[0] = rst_n ? set_read : '0;
+    lane_history[0] = live ? set_lanes : '0;
+    bank_history[0] = live ? bank_lanes : '0;
+    read_history[1] = live ? read_history[0] : '0;
+    read_history[0] = live ? set_read : '0;
   end
 
 endmodule

@@ -319,6 +319,16 @@ module siena_acq_tb;
     data_last = res_data;
   end
 
+  // A reset may fall and rise between two edges, where no edge samples it low.
+  // The monitor then starts over as if an edge had seen it.
+  always @(negedge rst_n) begin
+    edges_since_release = 0;
+    take_previous = 1'b0;
+    take_before_previous = 1'b0;
+    valid_last = 1'b0;
+    rst_last = 1'b0;
+  end
+
   // Result ready, ADC stream and trigger. They change an eighth of a period after
   // the falling edge, so that a request set by the main sequence on that edge is
   // served in the same cycle.
@@ -497,6 +507,18 @@ module siena_acq_tb;
     repeat (cycles_low)
       @(negedge clk);
     end_reset();
+  endtask
+
+  // rst_n falls three quarters into a cycle. It rises three quarters into the
+  // next cycle, so that one edge sees it low, or an eighth of a period after the
+  // fall, so that no edge does.
+  task automatic short_reset(input bit over_edge);
+    start_reset();
+    if (over_edge)
+      @(negedge clk);
+    #((over_edge ? period_ns / 4.0 : period_ns / 8.0) * 1ns);
+    rst_n = 1'b1;
+    release_cycle = cycle;
   endtask
 
   // case files
@@ -1391,6 +1413,51 @@ module siena_acq_tb;
     apply_reset(4);
     request_held = 1'b1;
     run_frame("reset", present ? 1 : 0, READY_HIGH, 1'b1);
+
+    // Resets over one edge or none, with scan_mode at 0 and at 1, each in a
+    // coarse replay of block 0 and in a fine pass, then a full frame.
+    for (int kind = 0; kind < 4; kind++) begin
+      bit over_edge;
+      bit scan;
+      string label;
+
+      over_edge = kind[0];
+      scan = kind[1];
+      label = {over_edge ? "reset over one edge" : "reset between two edges", scan ? " in scan mode" : ""};
+
+      for (int cut = 0; cut < 2; cut++) begin
+        longint point;
+
+        load_first_frame("reset");
+        apply_frame_regs(1'b0);
+        coarse = coarse_cycles(int'(shadow[REG_COARSE_BLOCKS]));
+        point = cut ? coarse + FINE_WORDS / 2 : coarse_words(1) + PASSES * PASS_WORDS / 2;
+        start_frame();
+        while (cycle - trigger_cycle < point && !res_valid)
+          @(negedge clk);
+        if (res_valid)
+          fail($sformatf("%s: result came before the reset point", label));
+        scan_mode = scan;
+        short_reset(over_edge);
+
+        // Bypassed synchronizers release the logic on edge A, so the first access
+        // waits until the synchronizers have refilled and scan_mode is back at 0.
+        if (scan) begin
+          repeat (4)
+            @(negedge clk);
+          scan_mode = 1'b0;
+        end else begin
+          request_held = 1'b1;
+        end
+        check_status(32'd0, ALL, $sformatf("STATUS in the first access after a %s in %0s", label,
+                                          cut ? "a fine pass" : "a coarse replay"));
+      end
+
+      load_frame("reset", 1, present);
+      if (!present)
+        load_first_frame("reset");
+      run_frame("reset", present ? 1 : 0, READY_HIGH, 1'b1);
+    end
   endtask
 
   // main sequence

@@ -348,10 +348,27 @@ module replay_scheduler
   assign {west_valid, west_data, west_chip, west_pass_start, west_pass_end, west_mode, west_boundary} = west_word;
   assign {east_valid, east_data, east_chip, east_pass_start, east_pass_end, east_mode, east_boundary} = east_word;
 
-  // a word issued at edge 0 is on every slice input at edge 5, the same on both wings
-  assert property (@(posedge clk) disable iff (in_reset) west_valid == $past(issue_valid, 4));
-  assert property (@(posedge clk) disable iff (in_reset) !west_valid || ((west_chip == $past(issue_chip, 4)) && (west_pass_start == $past(issue_start, 4)) && (west_pass_end == $past(issue_end, 4))));
+  // the same word on both wings, one pass at a time
   assert property (@(posedge clk) disable iff (in_reset) west_word == east_word);
   assert property (@(posedge clk) disable iff (in_reset) !(coarse_running && fine_running));
+
+  // a word issued at edge 0 is on every slice input at edge 5
+  // The $past terms are sampled on every edge, in reset or not, and a reset that
+  // falls and rises between two edges is sampled low on none. The checks therefore
+  // wait four edges after any reset, counted by a line that the same reset clears.
+`ifndef SYNTHESIS
+  logic [3:0] released;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      released <= '0;
+    end else begin
+      released <= {released[2:0], 1'b1};
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (in_reset) !released[3] || (west_valid == $past(issue_valid, 4)));
+  assert property (@(posedge clk) disable iff (in_reset) !released[3] || !west_valid || ((west_chip == $past(issue_chip, 4)) && (west_pass_start == $past(issue_start, 4)) && (west_pass_end == $past(issue_end, 4))));
+`endif
 
 endmodule
