@@ -106,7 +106,11 @@ SLICE_ABSTRACT_STAGE = 6_final
 SLICE_ABSTRACT_INPUT = $(SLICE_RESULTS)/6_final.gds
 endif
 
-$(SLICE_RESULTS)/siena_slice.lef: $(call sha,$(SLICE_ABSTRACT_INPUT) flow/tcl/abstract.tcl)
+# The top's stages from the floorplan on read these views, so each lists them
+# among its inputs.
+SLICE_VIEWS = $(addprefix $(SLICE_RESULTS)/siena_slice,.lef _slow.lib _fast.lib _typ.lib)
+
+$(SLICE_VIEWS) &: $(call sha,$(SLICE_ABSTRACT_INPUT) flow/tcl/abstract.tcl flow/tcl/wire_rc.tcl)
 	for corner in slow fast typ; do \
 	  $(call stage,$(SLICE_ORFS) VIEW_CORNER=$$corner ABSTRACT_STAGE=$(SLICE_ABSTRACT_STAGE),flow/tcl/abstract.tcl,abstract_$$corner) || exit 1; \
 	done
@@ -137,12 +141,12 @@ $(TOP_RESULTS)/1_2_yosys.v: $(call sha,$(TOP_RTL) $(ADC_VIEWS) $(SLICE_RESULTS)/
 
 TOP_FLOORPLAN_SCRIPTS = $(addprefix flow/top/,floorplan.tcl layout.tcl macros.tcl pdn.tcl chains.tcl)
 
-$(TOP_RESULTS)/2_floorplan.odb: $(call sha,$(TOP_RESULTS)/1_2_yosys.v constraints/siena_acq.sdc $(TOP_FLOORPLAN_SCRIPTS) flow/top/config.mk $(SHARED_SCRIPTS))
+$(TOP_RESULTS)/2_floorplan.odb: $(call sha,$(TOP_RESULTS)/1_2_yosys.v constraints/siena_acq.sdc $(TOP_FLOORPLAN_SCRIPTS) flow/top/config.mk $(SHARED_SCRIPTS) $(SLICE_VIEWS))
 	$(call stage,$(TOP_ORFS),flow/top/floorplan.tcl,2_1_floorplan)
 	$(call stage,$(TOP_ORFS),flow/top/macros.tcl,2_2_floorplan_macro)
 	$(call stage,$(TOP_ORFS),flow/top/pdn.tcl,2_4_floorplan_pdn)
 
-$(TOP_RESULTS)/3_place.odb: $(call sha,$(TOP_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS) flow/top/config.mk)
+$(TOP_RESULTS)/3_place.odb: $(call sha,$(TOP_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS) flow/top/config.mk $(SLICE_VIEWS))
 	$(call stage,$(TOP_ORFS),flow/tcl/global_place.tcl,3_3_place_gp)
 	$(call stage,$(TOP_ORFS),flow/tcl/detail_place.tcl,3_5_place_dp)
 	$(call stage,$(TOP_ORFS) REPORT_STAGE=3_place,flow/tcl/place_report.tcl,3_place_report)
@@ -157,10 +161,10 @@ cts-top: $(TOP_RESULTS)/4_cts.odb
 route-top: $(TOP_RESULTS)/5_route.odb
 final-top: $(TOP_RESULTS)/6_final.gds
 
-$(TOP_RESULTS)/4_cts.odb: $(call sha,$(TOP_RESULTS)/3_place.odb flow/tcl/clock_tree.tcl flow/top/clock_tree_prepare.tcl flow/top/clock_tree_leaves.tcl flow/top/config.mk)
+$(TOP_RESULTS)/4_cts.odb: $(call sha,$(TOP_RESULTS)/3_place.odb flow/tcl/clock_tree.tcl flow/top/clock_tree_prepare.tcl flow/top/clock_tree_leaves.tcl flow/top/config.mk $(SLICE_VIEWS))
 	$(call stage,$(TOP_ORFS),flow/tcl/clock_tree.tcl,4_1_cts)
 
-$(TOP_RESULTS)/5_route.odb: $(call sha,$(TOP_RESULTS)/4_cts.odb $(ROUTE_SCRIPTS) flow/top/route_prepare.tcl flow/top/config.mk)
+$(TOP_RESULTS)/5_route.odb: $(call sha,$(TOP_RESULTS)/4_cts.odb $(ROUTE_SCRIPTS) flow/top/route_prepare.tcl flow/top/config.mk $(SLICE_VIEWS))
 	$(call stage,$(TOP_ORFS),flow/tcl/global_route.tcl,5_1_grt)
 	$(call stage,$(TOP_ORFS),flow/tcl/detail_route.tcl,5_2_route)
 
@@ -171,11 +175,11 @@ TOP_EMPTY_CELLS = RM_IHPSG13_[0-9]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE
 # (extraction in a session of its own, flow/tcl/extract.tcl)
 # The second round starts from the first one's extraction, where the first
 # round's new nets have their routed parasitics.
-$(TOP_RESULTS)/5_3_eco.odb: $(call sha,$(TOP_RESULTS)/5_route.odb flow/tcl/extract.tcl flow/tcl/eco.tcl flow/tcl/wire_rc.tcl flow/top/config.mk)
+$(TOP_RESULTS)/5_3_eco.odb: $(call sha,$(TOP_RESULTS)/5_route.odb flow/tcl/extract.tcl flow/tcl/eco.tcl flow/tcl/wire_rc.tcl flow/top/config.mk $(SLICE_VIEWS))
 	$(call stage,$(TOP_ORFS) EXTRACT_STAGE=5_route,flow/tcl/extract.tcl,5_3_extract)
 	$(call stage,$(TOP_ORFS) ECO_INPUT=5_route ECO_OUTPUT=5_3_eco,flow/tcl/eco.tcl,5_3_eco)
 
-$(TOP_RESULTS)/5_3_eco2.odb: $(call sha,$(TOP_RESULTS)/5_3_eco.odb flow/tcl/extract.tcl flow/tcl/eco.tcl flow/tcl/wire_rc.tcl flow/top/config.mk)
+$(TOP_RESULTS)/5_3_eco2.odb: $(call sha,$(TOP_RESULTS)/5_3_eco.odb flow/tcl/extract.tcl flow/tcl/eco.tcl flow/tcl/wire_rc.tcl flow/top/config.mk $(SLICE_VIEWS))
 	$(call stage,$(TOP_ORFS) EXTRACT_STAGE=5_3_eco,flow/tcl/extract.tcl,5_3_extract2)
 	$(call stage,$(TOP_ORFS) ECO_INPUT=5_3_eco ECO_OUTPUT=5_3_eco2,flow/tcl/eco.tcl,5_3_eco2)
 

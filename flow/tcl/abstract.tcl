@@ -12,8 +12,15 @@ set stage 3_place
 if {[info exists ::env(ABSTRACT_STAGE)]} {
   set stage $::env(ABSTRACT_STAGE)
 }
+# Each corner's view is timed on that corner's wires, as sign-off times them:
+# the extracted capacitance scaled by 1.12 at the slow corner and by 0.88 at
+# the fast one, through the SPEF's C_UNIT, and the placed estimate with the
+# fitted wire values scaled the same way.
+set scales {slow 1.12 fast 0.88 typ 1.0}
 if {$stage eq "3_place"} {
   open_stage $stage $corner
+  source flow/tcl/wire_rc.tcl
+  set_fitted_wire_rc [list $corner]
   estimate_parasitics -placement
 } else {
   set ::clock_tree_built 1
@@ -22,6 +29,15 @@ if {$stage eq "3_place"} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(RESULTS_DIR)/${stage}_$corner.spef
   write_spef $spef
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT [dict get $scales $corner] PF" text]} {
+    error "abstract: no C_UNIT line in $spef"
+  }
+  set file [open $spef w]
+  puts -nonewline $file $text
+  close $file
   read_spef $spef
 }
 set_clock_latency -source 0 [all_clocks]

@@ -20,9 +20,13 @@ namespace eval wire_rc {
   variable scales {slow 1.12 fast 0.88 typ 1.0}
 }
 
-# Layer and wire values for each loaded corner, in the Liberty units (kohm, pF, um).
-proc set_fitted_wire_rc {} {
-  foreach corner $::env(CORNERS) {
+# Layer and wire values for each loaded corner (or the corners given), in the
+# Liberty units (kohm, pF, um).
+proc set_fitted_wire_rc {{corners {}}} {
+  if {$corners eq ""} {
+    set corners $::env(CORNERS)
+  }
+  foreach corner $corners {
     set scale [dict get $wire_rc::scales $corner]
     dict for {layer c} $wire_rc::layer_c {
       set_layer_rc -corner $corner -layer $layer -resistance [dict get $wire_rc::layer_r $layer] \
