@@ -87,8 +87,12 @@ $(SLICE_RESULTS)/5_route.odb: $(call sha,$(SLICE_RESULTS)/4_cts.odb $(ROUTE_SCRI
 	$(call stage,$(SLICE_ORFS),flow/tcl/global_route.tcl,5_1_grt)
 	$(call stage,$(SLICE_ORFS),flow/tcl/detail_route.tcl,5_2_route)
 
-$(SLICE_RESULTS)/6_final.gds: $(call sha,$(SLICE_RESULTS)/5_route.odb flow/tcl/final.tcl flow/slice/config.mk)
-	$(call stage,$(SLICE_ORFS),flow/tcl/final.tcl,6_final)
+# scripted ECO on the routed slice: the nets of REROUTE_NETS routed again
+$(SLICE_RESULTS)/5_5_reroute.odb: $(call sha,$(SLICE_RESULTS)/5_route.odb flow/tcl/reroute.tcl flow/slice/config.mk)
+	$(call stage,$(SLICE_ORFS),flow/tcl/reroute.tcl,5_5_reroute)
+
+$(SLICE_RESULTS)/6_final.gds: $(call sha,$(SLICE_RESULTS)/5_5_reroute.odb flow/tcl/final.tcl flow/slice/config.mk)
+	$(call stage,$(SLICE_ORFS) FINAL_INPUT=5_5_reroute,flow/tcl/final.tcl,6_final)
 	$(SLICE_ORFS) do-gds
 
 # One OpenROAD session for each corner's timing view: with several corners

@@ -135,3 +135,5 @@ top-tall-grt-adjust-2,top,5_2_route,0.04,0.00,-0.32,0,199,,"make TOP_VARIANT=tal
 slice-signoff-4,slice,signoff,1.534,,0.041,,0,450740,"make final-slice abstract-slice at commit 23c54c0 in an empty build folder (8 threads), then signoff run signoff/siena_slice.toml -j 4 --record: SIGNOFF PASS (29 passed; frozen, rebuilt, levels, faults and record not applicable), die 816,540 um2"
 top-tall-grt-adjust-4,top,5_2_route,0.04,0.00,-0.32,0,640,,"make TOP_VARIANT=tall route-top NUM_CORES=8 at commit 23c54c0 in an empty build folder: the same global route as top-tall-grt-adjust-2 (16 rounds, 5,357,289 um; make clock-guides: 7 long clock nets, 235 hold misses at the fast corner, -17.03 ns, worst -0.32 ns), so placement and tree came out the same at 8 threads as at 3; the detailed route repeated that run's counts round for round (43,722 ... 1,298, 640 after eleven rounds); each round's violation report put 932 of 1,671 (round 6) and 454 of 640 (round 11) in x 1,740 to 1,830 um, y 380 to 560 um, where the main channel meets the gap between slice 1 and the west accumulator stack; still routing when the session landed"
 top-tall-corner-adjust-1,top,5_1_grt,,,,1901,,,"from top-tall-grt-adjust-4's tree, the committed global route with a region adjustment of 0.4 on Metal2 to Metal5 over x 1,700 to 1,830 um, y 400 to 548 um (variant tall_k, 6 threads): all 60 rounds, 1,901 of overflow left (Metal5 814, Metal3 803), 5,857,012 um; its congestion report gave every layer about twice the resources of the committed flow's (Metal3 1,199,936 against 612,801), which was not explained; stopped, not kept"
+slice-signoff-5,slice,signoff,1.413,,0.030,,1,449447,"Metal5 straps drawn across the slice core and per-corner scaled views, make abstract-slice (8 threads) from an empty build folder, signoff run signoff/siena_slice.toml -j 5 --record: SIGNOFF FAIL on drc alone, one M2.b notch at (293.28, 121.63) from a 5 nm router jog in _07958_; 0 router violations"
+slice-signoff-6,slice,signoff,1.413,,0.030,,0,449447,"as slice-signoff-5 with the scripted reroute of _07958_ (flow/tcl/reroute.tcl, REROUTE_NETS), whose views came out byte for byte the same; signoff -j 4 --record: SIGNOFF PASS (29 passed), IR drop VDD 0.049%, VSS 0.052%"

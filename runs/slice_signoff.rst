@@ -185,3 +185,57 @@ Setup is +1.534 ns against +0.832 ns at release 1.0 (slice-release-1), hold
 +0.041 ns against +0.066 ns. An earlier rebuild of the same session, with the
 fitted values but the diodes after the repairs, also passed (run
 slice-fitted-rc-1, setup +1.532 ns, hold +0.042 ns).
+
+Metal5 straps and per-corner views (runs slice-signoff-5 and -6)
+-----------------------------------------------------------------
+
+The slice's grid had Metal5 straps only over its SRAM, so across the core it
+was on Metal1 and TopMetal1 alone. In one pdngen grid, Metal5 straps beside
+the Metal1 rails stop pdngen, because it counts every band between two
+parallel straps as a channel that the rails cannot reach::
+
+   [WARNING PDN-0178] Remaining channel (7.6800, 11.1200) - (866.8800, 38.0200) on Metal1 for nets: VSS, VDD
+   [ERROR PDN-0179] Unable to repair all channels.
+
+Adding the straps to the finished grid in a second pdngen pass (an
+``-existing`` grid) kept three of them: its failed-via report listed the
+joins to the existing TopMetal1 straps as obstructed, and the unjoined straps
+were trimmed. The straps are
+therefore drawn after pdngen in ``flow/slice/pdn.tcl``: 2 um wide, one every
+22.68 um in the middle of a row (VDD and VSS in turn), each joined to every
+TopMetal1 strap of its net by the SRAM grid's own Metal5 to TopMetal1 via, and
+stopped 5 um short of the SRAM grid. The floorplan's grid check reports every
+shape of both nets connected: 45 straps and 638 vias.
+
+The rebuilt slice routed to 0 router violations, but sign-off's DRC found
+one Metal2 notch that the router's checker does not report (run
+slice-signoff-5)::
+
+   FAIL  drc          3 of 4 items passed, 837 s
+           fail rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' at (293.28, 121.63) in siena_slice
+
+The router had left a 5 nm jog in net ``_07958_`` beside its via at a cell
+pin (x = 293.275 against the track at 293.28). A scripted ECO stage,
+``flow/tcl/reroute.tcl``, routes the nets of ``REROUTE_NETS`` again on the
+routed database and fails on any router violation; alone, the net took a
+clean path, and the slice's timing views came out byte for byte the same.
+The run on the result (slice-signoff-6, ``-j 4 --record``) passed::
+
+   PASS  drc          3 of 3 items passed, 880 s
+   PASS  ir           2 of 2 items passed, 882 s
+   SIGNOFF PASS siena_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+==================================  ===============  ===============
+figure                              slice-signoff-4  slice-signoff-6
+==================================  ===============  ===============
+setup WNS (slow, func)              +1.534 ns        +1.413 ns
+hold WNS                            +0.041 ns        +0.030 ns
+IR drop, VDD and VSS                (not recorded)   0.049%, 0.052%
+cell area                           450,741 um2      449,447 um2
+wire length                         1,193,040 um     1,189,590 um
+==================================  ===============  ===============
+
+The views are now written from a copy of the extraction scaled for each
+corner (1.12 slow, 1.0 typical, 0.88 fast), so the slice's own sign-off
+figures are unaffected by that change, while the top reads slower slice
+arcs at the slow corner and faster ones at the fast corner.

@@ -48,3 +48,10 @@ export CTS_BUF_DISTANCE = 100
 
 # routing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# ECO on the routed database (flow/tcl/reroute.tcl)
+# Sign-off's DRC found a Metal2 notch (M2.b, 0.205 um at 293.28, 121.63 um)
+# where the router had left a 5 nm jog in _07958_ beside its via at a cell pin,
+# which the router's own checker does not report (run slice-signoff-5). Routed
+# again alone, the net takes a clean path.
+export REROUTE_NETS = _07958_
