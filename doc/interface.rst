@@ -204,7 +204,9 @@ write of 0x10 to ``COARSE_BLOCKS`` stores 1, and a write of 9 to
      - 0
      - [0] BUSY, [1] RESULT_PENDING (``res_valid``), [7:4] ``cand_busy`` of
        slice s in bit 4 + s, as registered by the top one cycle after the
-       slice drives it, [8] TRIG_MISSED (W1C), [9] WRITE_REFUSED (W1C)
+       slice drives it, [8] TRIG_MISSED (W1C), [9] WRITE_REFUSED (W1C).
+       TRIG_MISSED rises on the edge after the ignored trigger's edge,
+       WRITE_REFUSED on the refused write's ``reg_ack`` edge.
    * - 0x02
      - ``COARSE_BLOCKS``
      - RW
@@ -219,7 +221,9 @@ write of 0x10 to ``COARSE_BLOCKS`` stores 1, and a write of 9 to
      - ``SEARCH_WINDOW``
      - RW
      - 64
-     - [8:0] W in chips (a write above 507 stores 507)
+     - [8:0] W in chips (a write above 507 stores 507). A path e chips
+       after the peak has d = 508 - e, so W must stay below 508 minus the
+       longest delay after the peak at which a path can pass the threshold.
    * - 0x05
      - ``PEAK_MIN``
      - RW
@@ -287,7 +291,9 @@ configuration). A write to ``STATUS`` changes only its W1C bits, and a write
 to a read-only register changes nothing. Neither is ever refused.
 
 ``PEAK_SUM`` and ``PEAK_LAG`` are updated once the global peak of a frame is
-known, found or not. ``FINE_CYCLES`` restarts at 1 with the first word of
+known, found or not. They change once per frame, on an edge after X and no
+later than V (section Trigger and section Result port). Which edge that is
+is left free. ``FINE_CYCLES`` restarts at 1 with the first word of
 every fine pass and reaches its final value with the last word, and
 ``FRAME_CYCLES`` restarts at 1 on the edge after the trigger and stops on the
 edge that raises ``res_valid``. A read during a frame therefore returns the
@@ -311,7 +317,9 @@ edges X + 1 to R - 1 is ignored and sets TRIG_MISSED, and the running frame
 goes on unchanged. A trigger on edge R is accepted, because the result leaves
 on that edge. A trigger while ENABLE is 0 is ignored and sets nothing. A pulse
 longer than one cycle counts as several triggers, of which the first starts the
-frame and the rest set TRIG_MISSED.
+frame and the rest set TRIG_MISSED. A CTRL write acknowledged on the
+trigger's edge decides with its new ENABLE, so ENABLE is 1 throughout a
+frame.
 
 Result port
 -----------
@@ -374,7 +382,8 @@ The block has one clock domain and one reset pin, and ``rst_n`` resets both
 levels together. While ``rst_n`` is low, every flop is held in reset: the
 registers take their reset values, STATUS reads 0, ``reg_ack`` and
 ``res_valid`` are low, capture stops, and a running frame ends without a
-result. A result that was waiting on ``res_ready`` is lost. The SRAMs keep
+result. A result that was waiting on ``res_ready`` is lost. A pulse of any
+length resets the block, with no clock edge in it too. The SRAMs keep
 their contents, but nothing reads a word that the new frame has not written.
 The first symbol of each block writes the accumulator, block 0 writes the lag
 sums, the first window writes the fine accumulators, and the fine pass starts
@@ -434,7 +443,8 @@ X is the edge of an accepted trigger and R the edge that transfers its result.
      - outcome
    * - configuration write whose ``reg_ack`` rises on an edge from X + 1 to R
      - It is acknowledged, nothing changes and WRITE_REFUSED is set. The frame
-       keeps its configuration.
+       keeps its configuration. This includes R when a trigger on R starts
+       the next frame.
    * - configuration write taken on the trigger edge X (``reg_ack`` on X + 1)
      - It is refused as above, because the block refuses a configuration
        write in the cycle in which it accepts a trigger.

@@ -1068,7 +1068,8 @@ to 10 mA per cut), so any via array on the route needs at least three cuts. The 
 on each rail, which allows 12 mV / 22 mA = 0.545 ohm from pin to macro. At
 0.0145 ohm per square on TopMetal2 that is 37 squares, for example a 10 um
 strap up to 370 um long, less 2.2 ohm divided by the cut count for any via
-array. The route's length, width and drop come from the power run.
+array. The ADC sits on the core's south edge, so one short strap joins each
+south-edge pin to the macro's pin on the same layer.
 
 .. list-table::
    :header-rows: 1
@@ -1078,13 +1079,15 @@ array. The route's length, width and drop come from the power run.
      - current density
      - drop
    * - VDDA
-     - *to be filled from the power run*
-     - *to be filled from the power run*
-     - *to be filled from the power run*
+     - TopMetal2, 20 um wide, 13.56 um long, no via
+     - 1.101 mA/um at 22.02 mA (6.9% of 16 mA/um)
+     - 0.114 mV
    * - VSSA
-     - *to be filled from the power run*
-     - *to be filled from the power run*
-     - *to be filled from the power run*
+     - TopMetal2, 20 um wide, 13.56 um long, no via
+     - 1.101 mA/um at 22.02 mA (6.9% of 16 mA/um)
+     - 0.114 mV
+
+The figures are those of release 1.0 (run ``top-tall-release-own-1``).
 
 Timing budgets
 --------------
