@@ -97,7 +97,12 @@ export ROUTE_HOLD_REPAIR = 0
 # put in at global routing instead, where the incremental reroute had not
 # ended after 35 minutes while the global route still overflowed; it has none
 # now. The ECO skips its antenna round with the detailed-route stage's, and
-# the antenna stage's detailed route stops at 16 rounds.
-export ROUTE_END_ITERATION = 30
+# the antenna stage's detailed route stops at 16 rounds. The detailed route
+# stops after 13 rounds (iteration 12): from the twelfth on, its violations
+# lie where the main channel meets the gap between slice 1 and the west
+# accumulator stack, one worker routes them alone and a round takes 15 to 20
+# minutes (219 left after round 13, 126 after round 17 and 350 after round
+# 18, run top-tall-views-1).
+export ROUTE_END_ITERATION = 12
 export ANTENNA_END_ITERATION = 16
 endif
