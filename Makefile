@@ -70,6 +70,11 @@ check-flat-placed:
 	  FLAT_TOP_SPEF=$(PLACED)/siena_acq.spef FLAT_SLICE_SPEF=$(PLACED)/siena_slice.spef \
 	  sta -exit -no_splash scripts/flat_timing.tcl
 
+# the broadcast pipeline's four stages, flat, on sign-off's layouts and extraction
+.PHONY: broadcast-stages
+broadcast-stages:
+	sta -exit -no_splash scripts/broadcast_stages.tcl
+
 # the slice's port budgets against the flat sessions of check-flat
 check-budgets:
 	sta -exit -no_splash scripts/slice_budgets.tcl

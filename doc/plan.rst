@@ -489,7 +489,7 @@ about 1.7 ns for the wire from the bank's pins to its register row and for the
 clock skew between the two. Nothing else may sit on that path, so the row is
 placed along the pin edge and clocked with the bank. The accumulator banks'
 5.25 to 5.45 ns leaves about 3.8 ns. The later stages each span at most a
-quarter of the strip, and their slack comes from the flow's timing run.
+quarter of the strip.
 
 .. list-table::
    :header-rows: 1
@@ -497,13 +497,17 @@ quarter of the strip, and their slack comes from the flow's timing run.
    * - stage
      - worst slack, slow corner
    * - bank to register row (history)
-     - *to be filled from the placement timing run*
+     - +0.272 ns
    * - register row to central register
-     - *to be filled from the placement timing run*
+     - +1.794 ns
    * - central register to wing register
-     - *to be filled from the placement timing run*
+     - +3.808 ns
    * - wing register to slice input
-     - *to be filled from the placement timing run*
+     - +4.694 ns
+
+The slacks are flat, with both levels' netlists and sign-off's extraction,
+in func (``scripts/broadcast_stages.tcl`` on the layout of run
+``top-tall-signoff-4``).
 
 Widths and the full-scale case
 ------------------------------
@@ -1087,7 +1091,8 @@ south-edge pin to the macro's pin on the same layer.
      - 1.101 mA/um at 22.02 mA (6.9% of 16 mA/um)
      - 0.114 mV
 
-The figures are those of release 1.0 (run ``top-tall-release-own-1``).
+The figures are those of the layout of run ``top-tall-signoff-4`` (``make
+own-checks``), the same as release 1.0's.
 
 Timing budgets
 --------------

@@ -137,3 +137,11 @@ top-tall-grt-adjust-4,top,5_2_route,0.04,0.00,-0.32,0,640,,"make TOP_VARIANT=tal
 top-tall-corner-adjust-1,top,5_1_grt,,,,1901,,,"from top-tall-grt-adjust-4's tree, the committed global route with a region adjustment of 0.4 on Metal2 to Metal5 over x 1,700 to 1,830 um, y 400 to 548 um (variant tall_k, 6 threads): all 60 rounds, 1,901 of overflow left (Metal5 814, Metal3 803), 5,857,012 um; its congestion report gave every layer about twice the resources of the committed flow's (Metal3 1,199,936 against 612,801), which was not explained; stopped, not kept"
 slice-signoff-5,slice,signoff,1.413,,0.030,,1,449447,"Metal5 straps drawn across the slice core and per-corner scaled views, make abstract-slice (8 threads) from an empty build folder, signoff run signoff/siena_slice.toml -j 5 --record: SIGNOFF FAIL on drc alone, one M2.b notch at (293.28, 121.63) from a 5 nm router jog in _07958_; 0 router violations"
 slice-signoff-6,slice,signoff,1.413,,0.030,,0,449447,"as slice-signoff-5 with the scripted reroute of _07958_ (flow/tcl/reroute.tcl, REROUTE_NETS), whose views came out byte for byte the same; signoff -j 4 --record: SIGNOFF PASS (29 passed), IR drop VDD 0.049%, VSS 0.052%"
+slice-signoff-7,slice,signoff,1.413,,0.030,,0,449447,"the slice rebuilt from its route through the reroute stage of commit dca09df (views byte for byte the same as slice-signoff-6), signoff -j 4 --record: SIGNOFF PASS (29 passed)"
+top-tall-views-1,top,5_2_route,0.30,0.00,-0.45,0,350,,"make TOP_VARIANT=tall route-top NUM_CORES=8 from an empty folder on the per-corner slice views with Metal5 straps (slice-signoff-5 layout): tree 1,663 hold buffers for 949 endpoints; global route 19 rounds, 5,364,064 um, setup +0.30 ns, hold -0.45 ns after its repairs; detailed route 42,769 / 16,739 / 15,811 / 3,382 / 2,151 / 1,441 / 1,162 / 1,012 / 890 / 783 / 435 / 252 / 219 / 159 / 158 / 132 / 126 / 350 in 18 rounds, stopped in the 19th; round 4: 1,162 of 3,382 and round 11: 249 of 435 in x 1,740 to 1,830 um, y 380 to 560 um"
+top-tall-outer-channel-1,top,5_2_route,0.18,,-0.52,0,886,,"as top-tall-views-1 with an 80 um channel without rows between slice 1 and the west stack (and the east stack and slice 2): die 5,300.64 x 1,485.54 um, main channel 192.78 um, global route 5,236,329 um; detailed route rounds 4 to 8: 2,928 / 1,571 / 1,189 / 1,000 / 886, with 661 / 390 / 408 / 400 / 328 in the corner; stopped, not kept"
+top-tall-density-1,top,5_2_route,-2.34,,-0.74,0,1760,,"as top-tall-views-1 with PLACE_DENSITY 0.45 (4 threads): setup -2.34 ns after the global-route repairs; detailed route rounds 4 and 5: 2,877 and 1,760 (631 and 584 in the corner); stopped, not kept"
+top-tall-views-2,top,5_2_route,,,,0,219,,"flow/tcl/detail_route.tcl on top-tall-views-1's 5_1_grt with ROUTE_END_ITERATION=12 (8 threads): the same first 13 rounds, 219 violations left, 338 antenna pins; copied into the tall folder and make -t brought the stamps up to date with the committed ROUTE_END_ITERATION"
+top-tall-signoff-4,top,signoff,-0.345,-4.985,-0.272,,212,,"make TOP_VARIANT=tall TOP_ECO=0 TOP_ANTENNA=0 final-top on top-tall-views-2, signoff run -D variant=tall -j 10 --record (16 min): SIGNOFF FAIL, 21 passed; routing (212 router violations, 98 shorts), drc (31 markers), lvs (19 shorts) failed; mutants 25 of 30, antenna 302 nets, hold -0.272 / -0.259 / -0.263 ns, clock slew 269.4 ps on 3 pins, 34 slew and 7 capacitance pins, die area open; recovery +1.666 ns and removal +0.412 ns worst; 165.4 mW"
+top-tall-reroute-1,top,5_5_reroute,,,,,352,,"flow/tcl/reroute.tcl on top-tall-views-2's route with REROUTE_REPORT=5_route_drc.rpt (75 nets), a global-route adjustment of 0.5 over x 1,740 to 1,830 um, y 380 to 560 um, ROUTE_END_ITERATION=6, 4 threads: 2,293 / 676 / 545 / 444 / 427 / 393 / 352 violations; not used"
+top-tall-signoff-4-own,top,own checks,-0.345,,-0.272,,,,"make -k TOP_VARIANT=tall own-checks on top-tall-signoff-4: scan_shift, reset_x, ir_split (VDD 0.283%, VSS 0.23%) and adc_supply (0.11 mV) pass; flat_timing fails (setup -0.345, hold -0.272 ns); slice_budgets fails (cand of slice 1, scan of all four; boundary slack at least +2.051 setup, +0.145 hold); clock_report fails 27 of 33 groups (registers 2.993 to 4.219 ns), slices -0.029 to -0.162 ns from the top's mean; make broadcast-stages: +0.272 / +1.794 / +3.808 / +4.694 ns"

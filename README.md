@@ -7,9 +7,10 @@ code, and reports the first-path lag, its magnitude and the carrier drift to the
 The top level `siena_acq` holds the ADC as a black box, six history SRAMs and ten accumulator SRAMs; four
 correlator slices `siena_slice` (twelve lag engines and one SRAM each) are hardened partitions.
 
-<img src="runs/top_routed_release.png" width="700" alt="routed top level of release 1.0">
+<img src="runs/top_routed_views.png" width="700" alt="routed top level, run top-tall-signoff-4">
 
-The routed top of release 1.0 (not signed off, see Status). The routed slice is in runs/slice_routed.png, the
+The routed top of run top-tall-signoff-4 (not signed off, see Status). Release 1.0's is in
+runs/top_routed_release.png. The routed slice is in runs/slice_routed.png, the
 placed top in runs/top_placed.png.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
@@ -19,39 +20,36 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The slice `siena_slice` is **signed off**: SIGNOFF PASS in the release build (run slice-release-1), and
-`signoff run --release` passes on the same layout (runs/slice_signoff.rst). The top `siena_acq` is **not signed
-off**. Its release build gives SIGNOFF OPEN (run top-tall-release-1): 24 checks pass, among them DRC on the kit's
-main rules, LVS, routing, IR drop, equivalence, the gate-level runs and the structural checks, and six stay open
-in `signoff/pending` with their figures: setup (-1.167 ns) and hold (-0.433 ns), clock slew and port-register
-skew, slew and capacitance, 2 antenna nets, the mutant bar (25 of 30) and the die-area goal.
+The slice `siena_slice` is **signed off**: SIGNOFF PASS (run slice-signoff-7, setup +1.413 ns, hold +0.030 ns,
+IR drop 0.049% on VDD and 0.052% on VSS, DRC and LVS clean), on a layout with its grid on Metal5 and TopMetal1 and
+its timing views written per corner from the extraction scaled as sign-off scales it (runs/slice_signoff.rst).
 
-Since the release, the global-route and ECO stages time with wire values fitted to the kit's extraction
-(`flow/tcl/wire_rc.tcl`, from `scripts/wire_rc_fit.py`): the platform's values put the top's wire capacitance at
-0.66 of the extracted one, Metal5 at 0.086 against 0.218 fF/um. With them, and with the antenna diodes put in
-ahead of the global-route repairs, the routed top reads setup -0.16 ns before any ECO, against -2.97 ns at
-release 1.0 (run top-tall-fitted-rc-3; runs/top_closure.rst, fifth pass). The ECO now also mends the register
-clock pins that fail sign-off's clock check. On a test layout (release 1.0's route, two rounds of the earlier
-ECO and a third of the new one, no antenna stage) a full sign-off run gives setup -0.334 ns, hold +0.015 ns,
-the clock check passing, 43 slew and 7 capacitance pins, 221 antenna nets, and DRC and LVS passing (runs
-top-tall-clock-eco-test-2 and -3). No layout built end to end by the committed flow carries these changes yet:
-the first ECO round on the new route has to mend the tree's hold at 529 SRAM inputs with about 680 delay
-cells, and its detailed route did not finish within the session, incremental or from the guides. The antenna
-stage's router stalls where the main channel meets the gap between slice 1 and the first accumulator column
-(runs top-tall-antenna-stage-test-1 and -2). So `make signoff` at this flow does not fit in a session.
+The top `siena_acq` is **not signed off**. Its last layout, built on those slice views (run top-tall-signoff-4,
+`make TOP_VARIANT=tall TOP_ECO=0 TOP_ANTENNA=0 final-top`, so without the timing ECO and the antenna stage), gives
+SIGNOFF FAIL with the rows it was run with, and every item that failed now has a row of its own in
+`signoff/pending`. 21 checks pass, among them IR drop, the gate-level runs, equivalence, the clock tree and port skew, and recovery and
+removal at every corner. The detailed route stops after 13 rounds with 212 router violations left, nearly all in
+one corner where the main channel meets the gap between slice 1 and the west accumulator stack, so routing, DRC (31
+spacing markers) and LVS (19 shorts) fail. Setup is -0.345 ns and hold -0.27 ns, with no ECO run on this route.
+Every miss stands in `signoff/pending` with its figure. The corner, the tries at it and the next steps are in
+runs/top_closure.rst (eighth pass). `make signoff` with the default `TOP_ECO=2` and `TOP_ANTENNA=1` has not been
+run on this flow, and would take the ECO and antenna stages over the same router violations.
 
-The tree's hold turned out to come from global routing, which sent nine clock nets round the macros to clear the
-main channel under slice 1 (runs/top_closure.rst, sixth pass): history bank 2 was clocked 0.85 ns late and 386
-endpoints missed hold at the fast corner. With Metal3 and Metal4 at their full capacity in the top's global route,
-two to seven clock nets stay long and 32 to 235 endpoints miss hold, down to -0.13 to -0.32 ns (runs
-top-tall-grt-adjust-1 and -2; `make clock-guides` reports it). The detailed route that follows did not finish
-within the session (199 violations after fifteen rounds, 2 h 40 min), so `make signoff` still does not fit in a
-session, and no layout of this flow has been signed off. Built again from an empty build folder at commit 23c54c0
-with 8 threads (run top-tall-grt-adjust-4), the top came out the same through global routing, and its detailed
-route repeated the earlier counts round for round; the router's per-round reports put 454 of the 640 violations
-after eleven rounds in a 90 x 180 um corner where the main channel meets the gap between slice 1 and the west
-accumulator stack (runs/top_closure.rst, seventh pass). The slice, rebuilt at the same commit, gives SIGNOFF PASS
-again (run slice-signoff-4: setup +1.534 ns, hold +0.041 ns).
+| top sign-off item (run top-tall-signoff-4) | figure |
+|---|---|
+| setup, slow, func | -0.345 ns, 29 of 9,194 endpoints, TNS -4.985 ns |
+| hold, slow / typical / fast | -0.272 / -0.259 / -0.263 ns (40 / 26 / 62 endpoints) |
+| recovery (worst, func) | +1.666 ns slow, +3.372 ns typical, +4.026 ns fast |
+| removal (worst, func) | +1.167 ns slow, +0.681 ns typical, +0.412 ns fast |
+| clock slew / port-register skew | 269.4 ps on 3 pins at the typical corner (limit 150 ps) / pass |
+| slew and capacitance | 34 slew and 7 capacitance pins at the slow corner |
+| antennas | 302 nets (no antenna stage) |
+| routing, DRC, LVS | 212 router violations (98 shorts), 31 DRC markers, 19 LVS shorts |
+| IR drop, gate-level runs, equivalence | pass |
+| mutants | 25 of 30 (26 needed) |
+| power | 165.4 mW |
+| own checks (`make -k own-checks`) | scan shift, reset, IR split (VDD 0.283%, VSS 0.23% for both levels) and ADC supply (0.11 mV) pass; flat timing fails as sign-off does; the slice budgets fail for cand (slice 1) and scan; the clock budget fails in 27 of 33 groups, with the four slices within 0.3 ns of the top's registers |
+| broadcast stages (`make broadcast-stages`) | +0.272, +1.794, +3.808 and +4.694 ns at the slow corner |
 
 At the specification's 50% starting utilization the top does not route. A fourth attempt sized the main channel
 from the nets that cross it: 50% leaves 64,384 of overflow, and the densest outline that routes globally is 27%,
@@ -60,8 +58,9 @@ against about 5:1, because the two macro rows alone are 4.05:1 (doc/plan.rst, se
 DRC rules are left out of the top's runs, as a release run leaves them out over 10,000 cells.
 
 The RTL is frozen at commit 071b584: from then on an RTL change needs a reason from a report, a review finding or
-a failing test. One change has been made since, with its reason, in the specification's RTL change list: the
-slices' scan inputs are wired in the RTL as the layout's chains run them.
+a failing test. Two changes have been made since, each with its reason in the specification's RTL change list: the
+slices' scan inputs are wired in the RTL as the layout's chains run them, and two broadcast assertions hold from the
+fourth edge after any reset (assertion logic only, left out of synthesis).
 
 ## Release 1.0
 
@@ -130,11 +129,13 @@ scan and constraint checks, and `signoff run --early` on the placed slice and th
 | `make cases` | regenerates the bench stimulus and expectations in `tests/cases/` from the reference model |
 | `make model` | builds and runs the Murphi models of the history replay and the accumulator (outside CI) |
 | `make place` | both levels through detailed placement; `make check-floorplan` holds them to the floorplan targets |
-| `make final-top TOP_VARIANT=tall` | the top as built for sign-off (26% starting utilization), through the two rounds of the timing ECO and the antenna stage to GDS (`TOP_ECO=1` runs one round and `TOP_ECO=0` none; `TOP_ANTENNA=0` leaves the antenna stage out) |
+| `make final-top TOP_VARIANT=tall` | the top as built for sign-off (26% starting utilization), through the two rounds of the timing ECO and the antenna stage to GDS (`TOP_ECO=1` runs one round and `TOP_ECO=0` none; `TOP_ANTENNA=0` leaves the antenna stage out). Its detailed route stops after 12 rounds (`ROUTE_END_ITERATION` in `flow/top/config.mk`) |
+| `make final-slice` | the slice to GDS, with a scripted ECO between route and final stage that routes the nets of `REROUTE_NETS` (`flow/slice/config.mk`) again (`flow/tcl/reroute.tcl`) |
 | `make signoff` | rebuilds both levels to GDS, runs `signoff` at each (the slice's run beside the top's layout) and the project's own checks (`make -k own-checks`), outside CI |
 | `make wire-rc TOP_VARIANT=tall WIRE_RC_RUN=...` | fits the wire values of the global-route and ECO estimates to a routed top's extraction and writes `flow/tcl/wire_rc.tcl` (generated; runs/top_closure.rst, fifth pass); `scripts/route_usage.py` reads a routed DEF for the main channel's track use and the nets routed far round |
 | `make clock-guides TOP_VARIANT=tall [GUIDE_STAGE=5_1_grt GUIDE_CORNER=fast]` | lists the clock nets whose global routes exceed twice their half-perimeter plus 200 um, the macro clock pins' arrivals and the hold misses at one corner, on a stage's guides and the fitted wire values (`flow/tcl/clock_guides.tcl`; fails on a stage without guides) |
 | `make check-view-agreement TOP_VARIANT=...` | compares the flow's timing view of a routed top with sign-off's, the worst 20 setup and hold endpoints of each mode within 2% of the period (runs/view_agreement.rst) |
+| `make broadcast-stages` | the worst setup slack of each of the broadcast pipeline's four stages, flat, at the slow corner, on sign-off's layouts and extraction (`scripts/broadcast_stages.tcl`) |
 | `make views check-views` | regenerates and checks the ADC views |
 | `make handoff` | writes the hand-off views of both levels into `build/handoff/` from the signed-off databases: GDS, abstract LEF, netlist, SPEF per corner, Liberty at slow, typical and fast, SDC per mode (doc/integration.rst) |
 | `make check-handoff` | holds the views to the layout and the Liberty models to flat timing within 2% of the period (runs/handoff_checks.rst) |
