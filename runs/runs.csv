@@ -145,3 +145,4 @@ top-tall-views-2,top,5_2_route,,,,0,219,,"flow/tcl/detail_route.tcl on top-tall-
 top-tall-signoff-4,top,signoff,-0.345,-4.985,-0.272,,212,,"make TOP_VARIANT=tall TOP_ECO=0 TOP_ANTENNA=0 final-top on top-tall-views-2, signoff run -D variant=tall -j 10 --record (16 min): SIGNOFF FAIL, 21 passed; routing (212 router violations, 98 shorts), drc (31 markers), lvs (19 shorts) failed; mutants 25 of 30, antenna 302 nets, hold -0.272 / -0.259 / -0.263 ns, clock slew 269.4 ps on 3 pins, 34 slew and 7 capacitance pins, die area open; recovery +1.666 ns and removal +0.412 ns worst; 165.4 mW"
 top-tall-reroute-1,top,5_5_reroute,,,,,352,,"flow/tcl/reroute.tcl on top-tall-views-2's route with REROUTE_REPORT=5_route_drc.rpt (75 nets), a global-route adjustment of 0.5 over x 1,740 to 1,830 um, y 380 to 560 um, ROUTE_END_ITERATION=6, 4 threads: 2,293 / 676 / 545 / 444 / 427 / 393 / 352 violations; not used"
 top-tall-signoff-4-own,top,own checks,-0.345,,-0.272,,,,"make -k TOP_VARIANT=tall own-checks on top-tall-signoff-4: scan_shift, reset_x, ir_split (VDD 0.283%, VSS 0.23%) and adc_supply (0.11 mV) pass; flat_timing fails (setup -0.345, hold -0.272 ns); slice_budgets fails (cand of slice 1, scan of all four; boundary slack at least +2.051 setup, +0.145 hold); clock_report fails 27 of 33 groups (registers 2.993 to 4.219 ns), slices -0.029 to -0.162 ns from the top's mean; make broadcast-stages: +0.272 / +1.794 / +3.808 / +4.694 ns"
+top-tall-signoff-5,top,signoff,-0.345,-4.985,-0.272,,212,,"the layout of top-tall-signoff-4 with signoff/pending of commit 8a5f60e (rows narrowed to the failing items), signoff -D variant=tall -j 8 --out build/signoff/siena_acq_rows, not recorded: SIGNOFF OPEN, 22 passed; open mutants, routing, antenna, drc, lvs, slack, clocks, electrical, goals"

@@ -26,8 +26,8 @@ its timing views written per corner from the extraction scaled as sign-off scale
 
 The top `siena_acq` is **not signed off**. Its last layout, built on those slice views (run top-tall-signoff-4,
 `make TOP_VARIANT=tall TOP_ECO=0 TOP_ANTENNA=0 final-top`, so without the timing ECO and the antenna stage), gives
-SIGNOFF FAIL with the rows it was run with, and every item that failed now has a row of its own in
-`signoff/pending`. 21 checks pass, among them IR drop, the gate-level runs, equivalence, the clock tree and port skew, and recovery and
+SIGNOFF FAIL with the rows it was run with. Every item that failed now has a row of its own in `signoff/pending`,
+and a second run on the same layout with those rows gives SIGNOFF OPEN (run top-tall-signoff-5). 21 checks pass, among them IR drop, the gate-level runs, equivalence, the clock tree and port skew, and recovery and
 removal at every corner. The detailed route stops after 13 rounds with 212 router violations left, nearly all in
 one corner where the main channel meets the gap between slice 1 and the west accumulator stack, so routing, DRC (31
 spacing markers) and LVS (19 shorts) fail. Setup is -0.345 ns and hold -0.27 ns, with no ECO run on this route.
