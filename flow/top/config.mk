@@ -92,17 +92,11 @@ export PLACE_DENSITY = 0.65
 # 155 um and setup fell from 0 to -1.57 ns after rerouting (top-tall-grt-19).
 export ROUTE_HOLD_REPAIR = 0
 # The detailed-route stage's late antenna round (346 nets) went from 23,911 to
-# 333 router violations in 11 rounds of up to 20 minutes and was stopped, so
-# the stage ends after its first pass (0 violations at round 16). Diodes are
-# put in at global routing instead, where the incremental reroute had not
-# ended after 35 minutes while the global route still overflowed; it has none
-# now. The ECO skips its antenna round with the detailed-route stage's, and
-# the antenna stage's detailed route stops at 16 rounds. The detailed route
-# stops after 13 rounds (iteration 12): from the twelfth on, its violations
-# lie where the main channel meets the gap between slice 1 and the west
-# accumulator stack, one worker routes them alone and a round takes 15 to 20
-# minutes (219 left after round 13, 126 after round 17 and 350 after round
-# 18, run top-tall-views-1).
-export ROUTE_END_ITERATION = 12
+# 333 router violations in 11 rounds of up to 20 minutes and was stopped.
+# Diodes are put in at global routing instead, and the antenna stage takes
+# what the route leaves. ROUTE_END_ITERATION, set, skips that late round in
+# the detailed-route stage and in the ECO, and ends their routes at 31 rounds
+# at most; the antenna stage's detailed route ends at 17.
+export ROUTE_END_ITERATION = 30
 export ANTENNA_END_ITERATION = 16
 endif

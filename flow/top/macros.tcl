@@ -39,6 +39,32 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
   }
 }
 
+# corner keep-outs
+# The main channel meets the gap between slice 1 and the west accumulator
+# stack under slice 1's south-east corner, and, mirrored, the gap between the
+# east stack and slice 2 under slice 2's south-west corner. The channel's
+# wires to the stacks turn north into the gap there, beside the slice's last
+# pins and a TopMetal1 supply strap's via column, under a corner that blocks
+# every layer above them. Cells placed in that corner added their pins and
+# wires to the same tracks, and the detailed route stalled there. No cell is
+# placed in the channel's top corner_depth um from corner_reach um under the
+# slice to the stack, so that the router has those tracks for the wires.
+set corner_reach 40.0
+set corner_depth 150.0
+set accum_boxes [lmap inst [instances_of RM_IHPSG13_2P_256x32_c2_bm_bist] { instance_box $inst }]
+set stack_x0 [tcl::mathfunc::min {*}[lmap box $accum_boxes { lindex $box 0 }]]
+set stack_x1 [tcl::mathfunc::max {*}[lmap box $accum_boxes { lindex $box 2 }]]
+set slice_boxes [lsort -real -index 0 [lmap inst [instances_of siena_slice] { instance_box $inst }]]
+set corner_y0 [expr { [dict get $layout north_y] - $corner_depth }]
+set corner_y1 [dict get $layout north_y]
+set corners [list \
+  [list [expr { [lindex $slice_boxes 1 2] - $corner_reach }] $corner_y0 $stack_x0 $corner_y1] \
+  [list $stack_x1 $corner_y0 [expr { [lindex $slice_boxes 2 0] + $corner_reach }] $corner_y1]]
+foreach corner $corners {
+  odb::dbBlockage_create [design_block] {*}[lmap value $corner { dbu $value }]
+  puts "corner keep-out: $corner"
+}
+
 # broadcast wing registers
 # Each copy of the broadcast word is held along the top of the main channel,
 # every flop halfway between the two slice pins that it drives, and fixed
