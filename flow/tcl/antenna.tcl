@@ -35,18 +35,21 @@ proc route_violation_count {report} {
   return $count
 }
 
-# diodes, in up to two rounds
+# diodes, in up to three rounds
 # The detailed route of a round is cut short at ANTENNA_END_ITERATION. A round
-# that leaves router violations is dropped whole, with the stage's input
-# saved unchanged, since an open antenna is a smaller fault than a short.
-# A round routes only the nets that got a diode. Those routes can break the
-# rule elsewhere (13 of 117 nets on the top after one round).
+# that leaves router violations is dropped whole, and the stage keeps the
+# round before it (its input, unchanged, after a failed first round), since an
+# open antenna is a smaller fault than a short. A round routes only the nets
+# that got a diode. Those routes can break the rule elsewhere (13 of 117 nets
+# on the top after one round), and a net far over the ratio can stay over it
+# with the diodes of one round (3 of 22 on the top after the second round,
+# run top-tall-keepout-build-1).
 remove_fillers
 set end_iteration 64
 if {[info exists ::env(ANTENNA_END_ITERATION)]} {
   set end_iteration $::env(ANTENNA_END_ITERATION)
 }
-for {set round 1} {$round <= 2 && $violations > 0} {incr round} {
+for {set round 1} {$round <= 3 && $violations > 0} {incr round} {
   set before {}
   foreach inst [[design_block] getInsts] {
     dict set before [$inst getName] 1
