@@ -9,15 +9,15 @@ which feed the ADC macro inside the block and nothing else. The block uses
 every metal layer of the kit, so the chip routes nothing over it.
 
 Every figure below names the run that produced it. The top level as
-laid out is the release build's variant ``tall``, which was routed, given one
-round of the timing ECO and then the antenna stage (``make final-top
-TOP_VARIANT=tall`` at commit 318fa0d). Its full sign-off run
-``top-tall-release-1`` ended SIGNOFF OPEN, so the block is **not signed off**
-(README, section Status). The slice's run ``slice-release-1`` passed. The
-project's own checks on the same layout are the run
-``top-tall-release-own-1``, which wrote the ADC supply and IR reports in
-``build/handoff/reports``, and the hand-off views were written and checked in
-the run ``top-tall-release-handoff-1``.
+laid out is the variant ``tall``, built by make with every default stage:
+routed, given two rounds of the timing ECO and then the antenna stage
+(``make final-top TOP_VARIANT=tall``, runs ``top-tall-keepout-build-1`` and
+``-2``). Its full sign-off run ``top-tall-signoff-7`` ended SIGNOFF OPEN, so
+the block is **not signed off** (README, section Status). The slice's run
+``slice-signoff-7`` passed. The project's own checks on the same layout are
+the run ``top-tall-signoff-7-own``, which wrote the ADC supply and IR reports
+in ``build/handoff/reports``, and the hand-off views were written and checked
+in the run ``top-tall-keepout-handoff-1``.
 
 Outline and pins
 ----------------
@@ -30,18 +30,19 @@ Outline and pins
      - run
    * - die
      - 5,223.84 x 1,489.32 um (7,779,969 um2), core 5,208.48 x 1,474.20 um
-     - ``top-tall-release-1``
+     - ``top-tall-signoff-7``
    * - the RTL freeze's outline, for comparison
      - 5,223.84 x 1,364.58 um; the block is 124.74 um taller because that
        outline did not route (``signoff/pending``)
      - run record *Top congestion*
    * - placed cells, macros
-     - 28,271 cells of the top itself, 6 history SRAMs, 10 accumulator SRAMs,
-       4 slices, the ADC
-     - ``top-tall-release-1``
+     - 522,965 um2 of the top's own cells, 6 history SRAMs, 10 accumulator
+       SRAMs, 4 slices, the ADC
+     - ``top-tall-signoff-7``
 
-The pins below are read from the database that ``top-tall-release-1`` signed
-off (``layout/final.def``), and none has moved since ``tall_e``. x is
+The pins below are read from the database that ``top-tall-signoff-7`` signed
+off (``layout/final.def``); the floorplan places them, and none has moved
+since ``tall_e``. x is
 measured from the block's west edge. The north pins are 0.2 x 0.72 um and
 alternate between Metal2 and Metal4, and the hand-off LEF
 (``build/handoff/siena_acq/siena_acq.lef``) gives every rectangle.
@@ -100,23 +101,8 @@ Signals use Metal2 to TopMetal1. The supply grid has Metal1 rails under the
 cells, Metal5 straps over the SRAMs and straps on TopMetal1 and TopMetal2.
 TopMetal2 is the kit's top metal, so no layer is free above the block.
 Sign-off's routing check found no signal net above TopMetal1 and no supply
-above TopMetal2 (``top-tall-release-1``), which routed this much wire:
-
-.. list-table::
-   :header-rows: 1
-
-   * - layer
-     - signal wire (um)
-   * - Metal2
-     - 623,959
-   * - Metal3
-     - 1,889,506
-   * - Metal4
-     - 451,164
-   * - Metal5
-     - 1,861,260
-   * - TopMetal1
-     - 90,950
+above TopMetal2 (``top-tall-signoff-7``), with 4,740,140 um of signal wire in
+all; the split by layer was not measured on this layout.
 
 The ADC (``u_adc``) sits at x = 2,401.92 to 2,821.92 um and y = 7.56 to
 268.38 um, against the south edge. Inside the block nothing is placed within
@@ -142,18 +128,18 @@ touches the core grid.
      - value
      - run
    * - static IR drop, VDD and VSS, top level
-     - 0.210% (2.52 mV) and 0.357% (4.28 mV), limit 1.5% a level
-     - ``top-tall-release-1``
+     - 0.25% (3.00 mV) and 0.17% (2.05 mV), limit 1.5% a level
+     - ``top-tall-signoff-7``
    * - static IR drop, VDD and VSS, slice
-     - 0.0495% (0.59 mV) and 0.049% (0.59 mV)
-     - ``slice-release-1``
+     - 0.049% and 0.052%
+     - ``slice-signoff-7``
    * - both levels together
-     - VDD 0.259%, VSS 0.406%, limit 3%
-     - ``top-tall-release-own-1`` (``build/handoff/reports/ir_drop.rpt``)
+     - VDD 0.299%, VSS 0.223%, limit 3%
+     - ``top-tall-signoff-7-own`` (``build/handoff/reports/ir_drop.rpt``)
    * - ADC supply route
      - one 20 um TopMetal2 strap a rail, no via, 1.1 mA/um against
-       16 mA/um, 0.114 mV at the ADC against 12 mV
-     - ``top-tall-release-own-1`` (``build/handoff/reports/adc_supply.rpt``)
+       16 mA/um, 0.11 mV at the ADC against 12 mV
+     - ``top-tall-signoff-7-own`` (``build/handoff/reports/adc_supply.rpt``)
 
 Note that sign-off holds every strap at its nominal voltage along its whole
 length (its ``ir`` check solves the grid with ideal supplies on the pin
@@ -163,7 +149,7 @@ to that. A strap fed only at its east and west ends is about 2,370 squares
 116 mA below, the middle of the block would drop about 26 mV, against the
 top's 18 mV share. That estimate is ours and no chip-level analysis was run.
 The 12 mV of the ADC supply is counted from the block's south-edge pins, so
-the chip's route to ``VDDA`` and ``VSSA`` adds to the 0.114 mV above.
+the chip's route to ``VDDA`` and ``VSSA`` adds to the 0.11 mV above.
 
 Clock and timing model
 ----------------------
@@ -180,18 +166,17 @@ the block's port registers:
      - mean arrival at port registers (ns)
      - port-register skew (ns)
    * - slow (1.08 V, 125 C)
-     - 3.572
-     - 0.649
+     - 3.714
+     - 0.364
    * - typical (1.2 V, 25 C)
-     - 2.289
-     - 0.407
+     - 2.390
+     - 0.220
    * - fast (1.32 V, -40 C)
-     - 1.584
-     - 0.280
+     - 1.661
+     - 0.154
 
-These are ``top-tall-release-1``'s figures. The skew is over its 0.5 ns limit
-at the slow corner (2 of the 144 port registers), which ``signoff/pending``
-lists. The chip's tree should reach ``clk`` that much earlier than its own
+These are ``top-tall-signoff-7``'s figures, within the 0.5 ns limit at every
+corner. The chip's tree should reach ``clk`` that much earlier than its own
 registers, in the same way as the block feeds each slice's clock pin by the
 slice's own latency.
 
@@ -205,21 +190,17 @@ budgets of 4.0 ns of input and output delay on the register port and
 ``trig_sof``, 5.0 ns on the result port and 10 ns on the scan ports in shift
 mode, each counted from the clock as it reaches the block's port registers.
 ``make check-handoff`` compares the views with flat timing of the same
-netlist and parasitics. On the release layout every one of the 305 port
-slacks of the models was within 1 ps of it at the slow and at the fast corner
-(``top-tall-release-handoff-1``).
+netlist and parasitics. On this layout every one of the 305 port slacks of
+the models was within 1 ps of it at the slow and at the fast corner
+(``top-tall-keepout-handoff-1``).
 
-The block's own timing is still open (``top-tall-release-1``). Setup misses
-by 1.167 ns at the slow corner on 62 endpoints. 37 of them are in the
-candidate merge, which holds the worst path (``u_merge/pair_low_mag[26]`` to
-``u_merge/peak_lag[0]``), and 18 are in the accumulator. Hold misses at every
-corner, by 0.433 ns at the slow corner and 0.208 ns at the fast corner, on a
-data input of one accumulator SRAM (``u_accum/gen_set[0].gen_bank[0]``, pin
-``B_DIN[8]``) and on address inputs of history bank 4. The output ports meet
-setup and hold at every corner, by 2.432 ns and 0.041 ns at the least. Flat
-timing over both levels finds the same worst slacks, and in it the ADC
-interface meets setup and hold at both corners, by 0.095 ns at the least
-(configuration hold at the fast corner, ``top-tall-release-own-1``).
+The block's own timing is still open (``top-tall-signoff-7``). Setup misses
+by 0.038 ns at the slow corner on 1 endpoint, in the candidate merge
+(``u_merge/pair_low_mag[31]`` to ``u_merge/peak_sum[19]``). Hold misses by
+0.037 ns at the typical corner and 0.098 ns at the fast corner on one scan
+path (``u_accum/replay_row[46]`` to the scan input of ``replay_row[47]``), and
+passes at the slow corner. Flat timing over both levels finds the same worst
+slacks (``top-tall-signoff-7-own``).
 
 Power
 -----
@@ -234,25 +215,25 @@ back-to-back frames) at the typical corner with the routed parasitics.
      - power (mW)
      - run
    * - whole block
-     - 165.4
-     - ``top-tall-release-1``
+     - 165.7
+     - ``top-tall-signoff-7``
    * - the four slices
      - 4 x 20.7
-     - ``slice-release-1``
+     - ``slice-signoff-7``
    * - the ADC, on ``VDDA``
      - 26.4 (22 mA at 1.2 V, the sign-off limits' fixed figure)
-     - ``top-tall-release-1``
+     - ``top-tall-signoff-7``
    * - the 16 SRAMs
      - 14.7
-     - ``top-tall-release-1`` (``power/instances.tsv``)
-   * - the top's own cells
-     - 41.5, of which 17.5 in the clock tree
-     - ``top-tall-release-1``
+     - ``top-tall-signoff-7`` (``power/instances.tsv``)
+   * - the top's own cells, clock tree included
+     - 41.9
+     - ``top-tall-signoff-7`` (``power/instances.tsv``)
    * - leakage of the top's cells and SRAMs
-     - 0.014
-     - ``top-tall-release-1``
+     - 0.015
+     - ``top-tall-signoff-7`` (``power/instances.tsv``)
 
-``VDD`` therefore carries 139.0 mW, about 116 mA at 1.2 V. The activity
+``VDD`` therefore carries 139.3 mW, about 116 mA at 1.2 V. The activity
 comes from a simulation without cell delays, so glitch power is left out,
 and the ADC counts only with its stated figure, which makes these estimates.
 
@@ -289,7 +270,7 @@ gate. There are eight chains:
 
 A full load therefore takes 2,089 shift cycles, 83.6 us at 40 ns. The chain
 lengths and a shift simulation of the routed netlists come from
-``top-tall-release-own-1``. Only shift was simulated. No capture pattern
+``top-tall-signoff-7-own``. Only shift was simulated. No capture pattern
 exists and none was run.
 
 What was run
@@ -301,24 +282,23 @@ What was run
    * - run
      - what
      - result
-   * - ``slice-release-1``
-     - full sign-off of the slice, and the same with the release bars
-     - SIGNOFF PASS (29 checks), and SIGNOFF PASS with the release bars
-       (30 checks)
-   * - ``top-tall-release-1``
-     - full sign-off of the top (release build, ``tall``)
-     - SIGNOFF OPEN with 24 checks passed, among them DRC on the kit's main
-       rules, LVS, routing, IR, equivalence and the gate-level runs. Slack,
-       clocks, electrical, antenna (2 nets), mutants (25 of 30) and the die
-       area goal are open.
-   * - ``top-tall-release-own-1``
+   * - ``slice-signoff-7``
+     - full sign-off of the slice
+     - SIGNOFF PASS
+   * - ``top-tall-signoff-7``
+     - full sign-off of the top (``tall``, built by make with every default
+       stage)
+     - SIGNOFF OPEN with 25 checks passed, among them routing, DRC on the
+       kit's main rules, LVS, the clock checks, IR, equivalence and the
+       gate-level runs. Slack, electrical (6 SRAM input pins over slew),
+       antenna (1 net), mutants (25 of 30) and the die area goal are open.
+   * - ``top-tall-signoff-7-own``
      - scan shift, reset to known values, flat timing over both levels, slice
        budgets, clock report, IR split and ADC supply route
      - Scan, reset, IR split and ADC supply pass. Flat timing fails as
-       sign-off does, with the ADC interface met. The slice budgets and the
-       clock report fail (31 of 33 clock budget groups over at the slow
-       corner).
-   * - ``top-tall-release-handoff-1``
+       sign-off does. The slice budgets and the clock report fail (26 of 33
+       clock budget groups over at the slow corner).
+   * - ``top-tall-keepout-handoff-1``
      - hand-off views of both levels (``make handoff``) and their check
        (``make check-handoff``)
      - the check passes

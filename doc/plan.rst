@@ -497,17 +497,17 @@ quarter of the strip.
    * - stage
      - worst slack, slow corner
    * - bank to register row (history)
-     - +0.272 ns
+     - +0.209 ns
    * - register row to central register
-     - +1.794 ns
+     - +1.312 ns
    * - central register to wing register
-     - +3.808 ns
+     - +4.409 ns
    * - wing register to slice input
-     - +4.694 ns
+     - +4.952 ns
 
 The slacks are flat, with both levels' netlists and sign-off's extraction,
 in func (``scripts/broadcast_stages.tcl`` on the layout of run
-``top-tall-signoff-4``).
+``top-tall-signoff-7``).
 
 Widths and the full-scale case
 ------------------------------
@@ -1091,8 +1091,8 @@ south-edge pin to the macro's pin on the same layer.
      - 1.101 mA/um at 22.02 mA (6.9% of 16 mA/um)
      - 0.114 mV
 
-The figures are those of the layout of run ``top-tall-signoff-4`` (``make
-own-checks``), the same as release 1.0's.
+The figures are those of the layout of run ``top-tall-signoff-7`` (``make
+own-checks``, run ``top-tall-signoff-7-own``), the same as release 1.0's.
 
 Timing budgets
 --------------

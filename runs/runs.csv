@@ -146,3 +146,16 @@ top-tall-signoff-4,top,signoff,-0.345,-4.985,-0.272,,212,,"make TOP_VARIANT=tall
 top-tall-reroute-1,top,5_5_reroute,,,,,352,,"flow/tcl/reroute.tcl on top-tall-views-2's route with REROUTE_REPORT=5_route_drc.rpt (75 nets), a global-route adjustment of 0.5 over x 1,740 to 1,830 um, y 380 to 560 um, ROUTE_END_ITERATION=6, 4 threads: 2,293 / 676 / 545 / 444 / 427 / 393 / 352 violations; not used"
 top-tall-signoff-4-own,top,own checks,-0.345,,-0.272,,,,"make -k TOP_VARIANT=tall own-checks on top-tall-signoff-4: scan_shift, reset_x, ir_split (VDD 0.283%, VSS 0.23%) and adc_supply (0.11 mV) pass; flat_timing fails (setup -0.345, hold -0.272 ns); slice_budgets fails (cand of slice 1, scan of all four; boundary slack at least +2.051 setup, +0.145 hold); clock_report fails 27 of 33 groups (registers 2.993 to 4.219 ns), slices -0.029 to -0.162 ns from the top's mean; make broadcast-stages: +0.272 / +1.794 / +3.808 / +4.694 ns"
 top-tall-signoff-5,top,signoff,-0.345,-4.985,-0.272,,212,,"the layout of top-tall-signoff-4 with signoff/pending of commit 8a5f60e (rows narrowed to the failing items), signoff -D variant=tall -j 8 --out build/signoff/siena_acq_rows, not recorded: SIGNOFF OPEN, 22 passed; open mutants, routing, antenna, drc, lvs, slack, clocks, electrical, goals"
+top-tall-grt-adjust-5,top,5_1_grt,,,,113,,,"commit 7c45019 with ROUTE_ADJUSTMENTS Metal2 0.3 Metal3-Metal4 0.15 Metal5-TopMetal1 0 (5 threads, from placement): global route 60 rounds, 113 of overflow left (Metal3 33, Metal4 8, Metal5 70, Metal2 2), 5,652,842 um; stopped in its antenna repair, not kept"
+top-tall-grt-adjust-6,top,5_1_grt,,,,79,,,"top-tall-views-1's tree with ROUTE_ADJUSTMENTS Metal2 0.3 Metal3 0.15 Metal4 0 Metal5-TopMetal1 0 (5 threads): global route 60 rounds, 79 of overflow left (Metal3 24, Metal5 50), 5,637,924 um; stopped, not kept"
+top-tall-gap-adjust-1,top,5_1_grt,,,,,,,"top-tall-views-1's tree with set_global_routing_region_adjustment 0.5 on Metal2 and Metal4 over both gaps beside the accumulator stacks: the resource report derated Metal2 from 506,830 to 6,561,433 and Metal4 from 522,260 to 6,737,182 (a region adjustment raises the resources in this OpenROAD); stopped, not kept"
+top-tall-corner-blockage-1,top,5_1_grt,-5.72,,-0.47,0,,,"placement blockages at both corners, full over 40 x 150 um and 50% (setMaxDensity) over 292 x 200 um (5 threads): detailed placement cleared the 50% boxes as full ones (average displacement 8.7 um, largest 897.7 um); global route 41 rounds, 6,002,114 um, setup -5.72 ns before its repairs; stopped in the repairs, not kept"
+top-tall-corner-adjust-2,top,5_1_grt,,,,,,,the blockages of top-tall-corner-blockage-1 with ROUTE_ADJUSTMENTS Metal3-Metal4 0.15: stopped in global routing round 31 once top-tall-grt-adjust-5 had shown that 0.15 does not clear; no result
+top-tall-corner-keepout-1,top,5_2_route,0.06,,-0.40,0,1335,,"commit 7c45019 with the corner keep-outs of commit 0909764 (full blockage from 40 um under the slice to the stack, channel's top 150 um) and ROUTE_END_ITERATION=40 (5 threads): detailed placement average displacement 3.0 um; global route 10 rounds, 5,237,769 um, setup -2.15 ns before and +0.06 ns after its repairs, hold -0.40 ns; detailed route 45,360 / 18,611 / 16,518 / 2,568 / 1,335 in the first rounds, with 248 and 163 in x 1,700 to 1,850 um, y 380 to 560 um after the fourth and fifth (1,330 and 981 in top-tall-views-1); stopped when the committed build reached the same counts"
+top-tall-corner-keepout-2,top,5_1_grt,,,,,,,as top-tall-corner-keepout-1 with the keep-outs 80 um under the slice and 180 um deep: stopped in placement when top-tall-corner-keepout-1's route came clear of the corner; no result
+top-tall-keepout-build-1,top,5_4_antenna,-0.05,,-0.11,0,0,,"make TOP_VARIANT=tall NUM_CORES=8 final-top at commit 0909764 from an empty top folder on the slice of slice-signoff-7 (153 min): tree 1,695 hold buffers for 1,067 endpoints; global route 10 rounds, 5,237,769 um, setup +0.06 / hold -0.40 ns after repairs; detailed route 0 violations after 20 rounds (71 min); ECO round 1 381 cells, 759 nets, router clean after 17 rounds; ECO round 2 22 cells, 44 nets, clean after 9 rounds (its extraction: setup -0.05, hold -0.11 ns); antenna stage 312 nets, 610 diodes, 22 left, 46 diodes, 3 left, router clean"
+top-tall-signoff-6,top,signoff,-0.038,,-0.098,,0,,"signoff run -D variant=tall -j 10 on top-tall-keepout-build-1 with the pending rows of 7c45019, not recorded (16 min): SIGNOFF FAIL, 21 passed; routing, DRC and LVS clean, failing only on stale rows; antenna 3 nets (ratios 250 to 641), setup -0.038 ns, hold -0.037 typical / -0.098 fast, 6 slew pins"
+top-tall-keepout-build-2,top,6_final,,,,,0,,"make TOP_VARIANT=tall NUM_CORES=8 final-top at commit a153562 (antenna stage up to three rounds), 30 min: the stage repeated rounds 1 and 2, round 3 put 8 diodes on 3 nets, router clean, 1 net left over the ratio"
+top-tall-signoff-7,top,signoff,-0.038,,-0.098,,0,,"signoff run -D variant=tall -j 10 --record on top-tall-keepout-build-2 with the rewritten pending rows (16 min): SIGNOFF OPEN, 25 passed; open mutants (25 of 30), antenna (1 net, 605.93 on Metal3), slack (setup -0.038 ns on 1 endpoint; hold typ -0.037, fast -0.098 ns), electrical (6 SRAM input pins over slew at slow), goals (die area); IR VDD 0.25%, VSS 0.17%; 165.7 mW"
+top-tall-signoff-7-own,top,own checks,-0.038,,-0.098,,,,"make -k TOP_VARIANT=tall own-checks on top-tall-signoff-7: scan_shift, reset_x, ir_split (VDD 0.299%, VSS 0.223%) and adc_supply (0.11 mV) pass; flat_timing fails (setup -0.038, hold -0.098 ns); slice_budgets fails (cand of slice 1, scan of all four; boundary at least +1.940 setup, +0.140 hold); clock_report fails 26 of 33 groups (registers 3.179 to 4.488 ns), slices -0.063 to +0.059 ns from the top's mean; make broadcast-stages: +0.209 / +1.312 / +4.409 / +4.952 ns"
+top-tall-keepout-handoff-1,both,handoff,,,,,,,"make handoff (slice views, then top views of top-tall-keepout-build-2) and make TOP_VARIANT=tall check-handoff: PASS, 28 checks; port slacks of both Liberty models within 1 ps of flat timing (305 top, 549 slice)"

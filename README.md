@@ -7,11 +7,10 @@ code, and reports the first-path lag, its magnitude and the carrier drift to the
 The top level `siena_acq` holds the ADC as a black box, six history SRAMs and ten accumulator SRAMs; four
 correlator slices `siena_slice` (twelve lag engines and one SRAM each) are hardened partitions.
 
-<img src="runs/top_routed_views.png" width="700" alt="routed top level, run top-tall-signoff-4">
+<img src="runs/top_routed.png" width="700" alt="routed top level, run top-tall-signoff-7">
 
-The routed top of run top-tall-signoff-4 (not signed off, see Status). Release 1.0's is in
-runs/top_routed_release.png. The routed slice is in runs/slice_routed.png, the
-placed top in runs/top_placed.png.
+The routed top of run top-tall-signoff-7 (not signed off, see Status). Release 1.0's is in
+runs/top_routed_release.png. The routed slice is in runs/slice_routed.png, the placed top in runs/top_placed.png.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review findings with their tests are in
@@ -24,32 +23,33 @@ The slice `siena_slice` is **signed off**: SIGNOFF PASS (run slice-signoff-7, se
 IR drop 0.049% on VDD and 0.052% on VSS, DRC and LVS clean), on a layout with its grid on Metal5 and TopMetal1 and
 its timing views written per corner from the extraction scaled as sign-off scales it (runs/slice_signoff.rst).
 
-The top `siena_acq` is **not signed off**. Its last layout, built on those slice views (run top-tall-signoff-4,
-`make TOP_VARIANT=tall TOP_ECO=0 TOP_ANTENNA=0 final-top`, so without the timing ECO and the antenna stage), gives
-SIGNOFF FAIL with the rows it was run with. Every item that failed now has a row of its own in `signoff/pending`,
-and a second run on the same layout with those rows gives SIGNOFF OPEN (run top-tall-signoff-5). 21 checks pass, among them IR drop, the gate-level runs, equivalence, the clock tree and port skew, and recovery and
-removal at every corner. The detailed route stops after 13 rounds with 212 router violations left, nearly all in
-one corner where the main channel meets the gap between slice 1 and the west accumulator stack, so routing, DRC (31
-spacing markers) and LVS (19 shorts) fail. Setup is -0.345 ns and hold -0.27 ns, with no ECO run on this route.
-Every miss stands in `signoff/pending` with its figure. The corner, the tries at it and the next steps are in
-runs/top_closure.rst (eighth pass). `make signoff` with the default `TOP_ECO=2` and `TOP_ANTENNA=1` has not been
-run on this flow, and would take the ECO and antenna stages over the same router violations.
+The top `siena_acq` is **not signed off**: SIGNOFF OPEN, 25 checks pass (run top-tall-signoff-7). Its layout was
+built by make with every default stage (global and detailed route, both rounds of the timing ECO, the antenna
+stage in up to three rounds) from an empty top folder, on the slice of slice-signoff-7 (runs
+top-tall-keepout-build-1 and -2, runs/top_closure.rst, ninth pass). Routing (0 router violations), DRC on the
+kit's main rules, LVS, the clock checks (slew and port-register skew), IR drop, equivalence and the gate-level
+runs pass. Open, each with its row and figure in `signoff/pending`: setup (-0.038 ns on 1 endpoint), hold at the
+typical and fast corners (-0.037 and -0.098 ns on 1 and 2 endpoints), 6 SRAM input pins over their slew limit at
+the slow corner, 1 antenna net, the die area and the mutant bar. No timing, clock, electrical, antenna, routing, DRC or
+LVS figure is worse than release 1.0's. IR drop on VDD reads 0.25% against release 1.0's 0.210%, within its 1.5% limit.
 
-| top sign-off item (run top-tall-signoff-4) | figure |
-|---|---|
-| setup, slow, func | -0.345 ns, 29 of 9,194 endpoints, TNS -4.985 ns |
-| hold, slow / typical / fast | -0.272 / -0.259 / -0.263 ns (40 / 26 / 62 endpoints) |
-| recovery (worst, func) | +1.666 ns slow, +3.372 ns typical, +4.026 ns fast |
-| removal (worst, func) | +1.167 ns slow, +0.681 ns typical, +0.412 ns fast |
-| clock slew / port-register skew | 269.4 ps on 3 pins at the typical corner (limit 150 ps) / pass |
-| slew and capacitance | 34 slew and 7 capacitance pins at the slow corner |
-| antennas | 302 nets (no antenna stage) |
-| routing, DRC, LVS | 212 router violations (98 shorts), 31 DRC markers, 19 LVS shorts |
-| IR drop, gate-level runs, equivalence | pass |
-| mutants | 25 of 30 (26 needed) |
-| power | 165.4 mW |
-| own checks (`make -k own-checks`) | scan shift, reset, IR split (VDD 0.283%, VSS 0.23% for both levels) and ADC supply (0.11 mV) pass; flat timing fails as sign-off does; the slice budgets fail for cand (slice 1) and scan; the clock budget fails in 27 of 33 groups, with the four slices within 0.3 ns of the top's registers |
-| broadcast stages (`make broadcast-stages`) | +0.272, +1.794, +3.808 and +4.694 ns at the slow corner |
+| item | specification | this build (top-tall-signoff-7) | release 1.0 (top-tall-release-1) |
+|---|---|---|---|
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks pass; mutants, antenna, slack, electrical and goals open | SIGNOFF OPEN, 24 checks pass |
+| routing, DRC (main rules), LVS | clean | 0 router violations, 0 DRC markers, LVS pass | the same |
+| setup, slow, func | 10.016 ns | -0.038 ns, 1 of 9,194 endpoints | -1.167 ns, 62 endpoints |
+| hold, slow / typical / fast | met | pass / -0.037 ns (1 endpoint) / -0.098 ns (2 endpoints) | -0.433 / -0.170 / -0.208 ns |
+| recovery and removal | met | pass at every corner | not recorded |
+| clock slew / port-register skew | 150 ps / 0.5 ns | pass / 0.364 ns slow, 0.220 typical, 0.154 fast | 189 ps on 2 pins / 0.649 ns slow |
+| slew and capacitance | the Liberty limits | 6 SRAM input pins over slew at the slow corner (worst 0.825 ns against 0.595 ns); capacitance passes | 117 slew and 51 capacitance pins |
+| antennas | none over the ratio | 1 net (312 before the antenna stage) | 2 nets |
+| IR drop | 1.5% | VDD 0.25%, VSS 0.17% | VDD 0.210%, VSS 0.357% |
+| power | (workload) | 165.7 mW | 165.4 mW |
+| mutants | 26 of 30 | 25 of 30 (open) | 25 of 30 |
+| outline | 7,128,400 um2 at 50% starting utilization | 5,223.84 x 1,489.32 um, 7,779,969 um2 at 26% (open) | the same |
+| own checks (`make -k own-checks`) | pass | 4 of 7 pass: scan shift, reset, IR split (VDD 0.299%, VSS 0.223% for both levels) and ADC supply (0.11 mV); flat timing fails as sign-off does, the slice budgets fail for cand (slice 1) and scan, the clock budget fails in 26 of 33 groups with the four slices within 0.07 ns of the top's registers (top-tall-signoff-7-own) | 4 of 7 pass |
+| broadcast stages (`make broadcast-stages`) | met | +0.209, +1.312, +4.409 and +4.952 ns at the slow corner | not run |
+| hand-off views, `make check-handoff` | views pass | written from this layout; 28 checks pass, every port slack of the Liberty models within 1 ps of flat timing (305 at the top, 549 at the slice) | pass |
 
 At the specification's 50% starting utilization the top does not route. A fourth attempt sized the main channel
 from the nets that cross it: 50% leaves 64,384 of overflow, and the densest outline that routes globally is 27%,
@@ -61,6 +61,10 @@ The RTL is frozen at commit 071b584: from then on an RTL change needs a reason f
 a failing test. Two changes have been made since, each with its reason in the specification's RTL change list: the
 slices' scan inputs are wired in the RTL as the layout's chains run them, and two broadcast assertions hold from the
 fourth edge after any reset (assertion logic only, left out of synthesis).
+
+`flow/tcl/reroute.tcl`'s `REROUTE_REPORT` and `REROUTE_REGION` options are used by neither level's build: they
+ran on the top's route at commit dca09df (run top-tall-reroute-1) and were not kept. The slice's build uses the
+script's `REROUTE_NETS`.
 
 ## Release 1.0
 
@@ -86,29 +90,7 @@ What stays open, each in `signoff/pending` with its cause: the top's setup, hold
 slew and capacitance pins, 2 antenna nets, the mutant bar, the top's utilization, die area and aspect, the clock
 budget and the slice budgets. The release's own runs are listed in runs/runs.csv.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks), release bars SIGNOFF PASS (30 checks) | slice-release-1, runs/slice_signoff.rst |
-| slice timing | 10.016 ns, setup slow, hold fast | setup +0.832 ns, hold +0.066 ns (extracted, 5% OCV, 0.3 ns uncertainty) | slice-release-1 |
-| slice DRC, LVS, IR | clean, 1.5% | 0 DRC, LVS pass, 0.05% | slice-release-1 |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; slack, clocks, electrical, antenna, mutants and goals open | top-tall-release-1 |
-| top DRC, LVS, routing | clean | 0 DRC (main rules), LVS pass, 0 router violations | top-tall-release-1 |
-| top IR drop | 1.5% | VDD 0.210%, VSS 0.357% | top-tall-release-1 |
-| top timing | 10.016 ns | setup -1.167 ns at slow (62 endpoints), hold -0.433 ns slow and -0.208 ns fast (2 to 3 endpoints) | top-tall-release-1 |
-| top clocks | slew 150 ps, port skew 0.5 ns, slices balanced with their latency | 189 ps on 2 clock pins; port skew 0.649 ns slow, 0.407 ns typical; slice 1 0.863 ns late, slice 3 0.550 ns early | top-tall-release-1, top-tall-release-own-1 |
-| top slew and capacitance | the Liberty limits | 117 slew and 51 capacitance pins over at slow | top-tall-release-1 |
-| top antennas | none over the ratio | 2 nets (176 before the antenna stage) | top-tall-release-1 |
-| fine pass | 4,877 cycles | 4,877 (`FIGURE fine_pass_cycles`, workload run) | top-tall-release-1 |
-| power | (workload) | 165.4 mW, of which 124.0 mW in the macros and 17.5 mW in the clock tree | top-tall-release-1 |
-| slice size | about 17,000 cells | 22,080 synthesized (ENGINES = 12), 26,489 after routing | runs/slice_synth.rst, slice-release-1 |
-| top size | about 10,000 own cells | 18,739 synthesized (17,345 logic cells, 3,702 registers), 28,271 placed after the ECO and antenna stage | top-tall-release-1 |
-| utilization | slices 52%, top 50% (starting) | slice 52.0%; top 26.0% starting, since 50% does not route (64,384 of overflow); 27% routes globally with worse hold | runs/top_congestion.rst (fourth attempt) |
-| outline | strip of about 5:1; die at most 7,128,400 um2 (top) and 816,600 um2 (slice) | 5,223.84 x 1,489.32 um as built (3.5:1, 7,779,969 um2, open); slice 816,542 um2 | top-tall-release-1, slice-release-1 |
-| bench | twelve runs, BENCH PASS | 12 of 12 pass, coverage 99.87% of lines and 98.32% of branches | top-tall-release-1 |
-| gate-level runs, top | every start passes | all 24 pass from seed1, seed2, seed3 and all ones | top-tall-release-1 |
-| mutants | 26 of 30, 14 of 20 control | top 25 of 30 (open) and 19 of 20; slice 27 of 30 and 17 of 20 | top-tall-release-1, runs/mutants.rst |
-| clock gates | as the specification's table | 12 of 12 bench runs, every gate pulse as the table asks (RTL) | clock-gates-1 |
-| ADC supply, flat timing, IR split | 12 mV, met flat, 1.5% a level | ADC supply 0.11 mV (pass); flat timing fails as sign-off does, ADC interface met at both corners; IR split VDD 0.259%, VSS 0.406% for both levels (pass) | top-tall-release-own-1 |
+The targets table above gives release 1.0's figures beside this build's.
 
 Figures come from the runs named, which runs/runs.csv describes.
 
@@ -129,7 +111,7 @@ scan and constraint checks, and `signoff run --early` on the placed slice and th
 | `make cases` | regenerates the bench stimulus and expectations in `tests/cases/` from the reference model |
 | `make model` | builds and runs the Murphi models of the history replay and the accumulator (outside CI) |
 | `make place` | both levels through detailed placement; `make check-floorplan` holds them to the floorplan targets |
-| `make final-top TOP_VARIANT=tall` | the top as built for sign-off (26% starting utilization), through the two rounds of the timing ECO and the antenna stage to GDS (`TOP_ECO=1` runs one round and `TOP_ECO=0` none; `TOP_ANTENNA=0` leaves the antenna stage out). Its detailed route stops after 12 rounds (`ROUTE_END_ITERATION` in `flow/top/config.mk`) |
+| `make final-top TOP_VARIANT=tall` | the top as built for sign-off (26% starting utilization), through the two rounds of the timing ECO and the antenna stage to GDS (`TOP_ECO=1` runs one round and `TOP_ECO=0` none; `TOP_ANTENNA=0` leaves the antenna stage out). Its detailed route and each ECO round's run to 31 rounds at most (`ROUTE_END_ITERATION` = 30 in `flow/top/config.mk`), and the antenna stage takes up to three rounds whose detailed routes run to 17 rounds at most (`ANTENNA_END_ITERATION` = 16) |
 | `make final-slice` | the slice to GDS, with a scripted ECO between route and final stage that routes the nets of `REROUTE_NETS` (`flow/slice/config.mk`) again (`flow/tcl/reroute.tcl`) |
 | `make signoff` | rebuilds both levels to GDS, runs `signoff` at each (the slice's run beside the top's layout) and the project's own checks (`make -k own-checks`), outside CI |
 | `make wire-rc TOP_VARIANT=tall WIRE_RC_RUN=...` | fits the wire values of the global-route and ECO estimates to a routed top's extraction and writes `flow/tcl/wire_rc.tcl` (generated; runs/top_closure.rst, fifth pass); `scripts/route_usage.py` reads a routed DEF for the main channel's track use and the nets routed far round |
