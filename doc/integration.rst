@@ -36,9 +36,9 @@ Outline and pins
        outline did not route (``signoff/pending``)
      - run record *Top congestion*
    * - placed cells, macros
-     - 522,965 um2 of the top's own cells, 6 history SRAMs, 10 accumulator
-       SRAMs, 4 slices, the ADC
-     - ``top-tall-signoff-7``
+     - 28,978 cells of the top's own (522,965 um2), 6 history SRAMs, 10
+       accumulator SRAMs, 4 slices of 26,419 cells each, the ADC
+     - ``top-tall-signoff-7``, ``slice-signoff-7``
 
 The pins below are read from the database that ``top-tall-signoff-7`` signed
 off (``layout/final.def``); the floorplan places them, and none has moved
@@ -101,8 +101,25 @@ Signals use Metal2 to TopMetal1. The supply grid has Metal1 rails under the
 cells, Metal5 straps over the SRAMs and straps on TopMetal1 and TopMetal2.
 TopMetal2 is the kit's top metal, so no layer is free above the block.
 Sign-off's routing check found no signal net above TopMetal1 and no supply
-above TopMetal2 (``top-tall-signoff-7``), with 4,740,140 um of signal wire in
-all; the split by layer was not measured on this layout.
+above TopMetal2 (``top-tall-signoff-7``), which routed this much wire:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - signal wire (um)
+   * - Metal2
+     - 603,949
+   * - Metal3
+     - 1,961,866
+   * - Metal4
+     - 408,181
+   * - Metal5
+     - 1,683,116
+   * - TopMetal1
+     - 83,028
+   * - all
+     - 4,740,140
 
 The ADC (``u_adc``) sits at x = 2,401.92 to 2,821.92 um and y = 7.56 to
 268.38 um, against the south edge. Inside the block nothing is placed within
@@ -194,12 +211,50 @@ netlist and parasitics. On this layout every one of the 305 port slacks of
 the models was within 1 ps of it at the slow and at the fast corner
 (``top-tall-keepout-handoff-1``).
 
+The block's ports meet their budgets at every corner in both modes. The
+table gives the least margins in the functional mode, where the budgets are
+tightest. Every output port is driven by a register of the top (``u_regs``,
+``u_merge``, and the last flop of each scan chain in ``u_accum``), and every
+functional input ends at registers of the top, so no slice lies on those
+paths and sign-off's figures (``top-tall-signoff-7``) are given for them. The
+scan inputs end inside the slices, and the specification asks for the ADC
+interface in flat timing, so those figures come from flat timing over both
+levels with the extracted parasitics of both (``top-tall-signoff-7-own``,
+``scripts/flat_timing.tcl``), which times the slow and fast corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - least setup margin
+     - least hold margin
+   * - outputs (``reg_ack``, ``reg_rdata``, ``res_valid``, ``res_data``,
+       ``scan_out``)
+     - 2.552 ns, ``res_data[27]``, slow
+     - 0.207 ns, ``scan_out[6]``, fast (0.209 ns at ``reg_rdata[8]``)
+   * - functional inputs (``reg_*``, ``trig_sof``, ``res_ready``)
+     - 0.933 ns, ``reg_req``, slow
+     - 0.074 ns, ``reg_wdata[24]``, fast
+   * - scan inputs into the slices (flat)
+     - 2.082 ns, ``scan_in[3]`` into slice 1, slow
+     - 0.468 ns, ``scan_in[0]`` into slice 0, fast
+   * - ADC data out (``u_adc/dout``) to the capture registers (flat)
+     - 4.884 ns, slow
+     - 0.883 ns, fast
+   * - configuration registers to the ADC (``u_adc/cfg``, flat)
+     - 5.158 ns, slow
+     - 0.162 ns, fast
+
+The ADC interface therefore meets setup and hold at both corners, with the
+least margin on configuration hold at the fast corner.
+
 The block's own timing is still open (``top-tall-signoff-7``). Setup misses
 by 0.038 ns at the slow corner on 1 endpoint, in the candidate merge
 (``u_merge/pair_low_mag[31]`` to ``u_merge/peak_sum[19]``). Hold misses by
-0.037 ns at the typical corner and 0.098 ns at the fast corner on one scan
-path (``u_accum/replay_row[46]`` to the scan input of ``replay_row[47]``), and
-passes at the slow corner. Flat timing over both levels finds the same worst
+0.037 ns at the typical corner and 0.098 ns at the fast corner at one
+accumulator replay register, on its scan input from ``u_accum/replay_row[46]``
+to ``replay_row[47]``, and at the fast corner also on its data input
+(0.047 ns). Hold passes at the slow corner. Flat timing over both levels finds the same worst
 slacks (``top-tall-signoff-7-own``).
 
 Power
@@ -296,7 +351,8 @@ What was run
      - scan shift, reset to known values, flat timing over both levels, slice
        budgets, clock report, IR split and ADC supply route
      - Scan, reset, IR split and ADC supply pass. Flat timing fails as
-       sign-off does. The slice budgets and the clock report fail (26 of 33
+       sign-off does, and in it the ADC interface meets setup and hold at
+       both corners (0.162 ns at the least). The slice budgets and the clock report fail (26 of 33
        clock budget groups over at the slow corner).
    * - ``top-tall-keepout-handoff-1``
      - hand-off views of both levels (``make handoff``) and their check

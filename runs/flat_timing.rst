@@ -95,3 +95,50 @@ same worst slacks, and the ADC interface is met at both corners:
    shift/fast       16.512      0.000     -0.208     -0.460       37.084        0.637       36.877        0.095
 
 The worst setup endpoints all start at ``u_merge/pair_low_mag[26]``.
+
+Top built by make (run top-tall-signoff-7-own)
+----------------------------------------------
+
+``make -k TOP_VARIANT=tall own-checks`` ran the script on the layouts of
+``top-tall-signoff-7`` and ``slice-signoff-7``, the top as make builds it
+with both ECO rounds and the antenna stage. It fails as sign-off does, with
+the same worst slacks, and the ADC interface is met at both corners::
+
+   mode/corner   setup_wns  setup_tns   hold_wns   hold_tns adc_out_setup adc_out_hold adc_cfg_setup adc_cfg_hold
+   func/slow        -0.038     -0.038      0.096      0.000        4.884        1.644        5.158        1.343
+   func/fast         3.570      0.000     -0.098     -0.144        7.105        0.883        7.052        0.162
+   shift/slow       10.285      0.000      0.096      0.000       34.868        1.644       35.142        1.343
+   shift/fast       16.436      0.000     -0.098     -0.144       37.089        0.883       37.036        0.162
+   flat_timing: FAIL (func/fast hold_wns -0.098; func/slow setup_wns -0.038; shift/fast hold_wns -0.098)
+
+The one setup miss is in the merge, and the two hold misses are the scan
+input and the data input of one accumulator replay register::
+
+   Worst setup endpoints, func/slow
+      -0.038            u_merge/peak_sum[19]$_DFFE_PN0P_/D             u_merge/pair_low_mag[31]$_DFFE_PN0P_/Q
+       0.043            u_replay/central_data[57]$_DFFE_PN0P_/D        u_replay/row_tag[20]$_DFF_PN0_/Q
+   Worst hold endpoints, func/fast
+      -0.098            u_accum/replay_row[47]$_DFF_PN0_/SCD           u_accum/replay_row[46]$_DFF_PN0_/Q
+      -0.047            u_accum/replay_row[47]$_DFF_PN0_/D             u_accum/gen_set[0].tail_row[47]$_DFFE_PN0P_/Q
+
+The least margin of the ADC interface is configuration hold at the fast
+corner, 0.162 ns. Every path across the slice boundary meets timing. The
+table gives the worst slice of each group in func mode.
+
+=============  ==================  ==================
+group          setup, slow         hold, fast
+=============  ==================  ==================
+``bc_*``       4.952 ns, slice 1   0.378 ns, slice 2
+``cfg_*``      4.601 ns, slice 3   0.632 ns, slice 0
+``cmd_*``      4.726 ns, slice 3   0.405 ns, slice 1
+``cand_*``     2.771 ns, slice 1   0.140 ns, slice 1
+scan in        2.082 ns, slice 1   0.468 ns, slice 0
+scan out       5.511 ns, slice 0   0.372 ns, slice 3
+``rst_n``      1.940 ns, slice 3   no hold check
+=============  ==================  ==================
+
+The least setup margin across the boundary is the reset path from ``rst_n``
+to ``u_slice3/u_reset_sync.stage1``, and the least hold margin is slice 1's
+result into the merge (``u_slice1/u_control/cand_drift[10]`` to
+``u_merge/response_drift[26]``). Not run on this layout: the typical corner,
+and the bad-input run, which stands from the first section.

@@ -159,3 +159,4 @@ top-tall-keepout-build-2,top,6_final,,,,,0,,"make TOP_VARIANT=tall NUM_CORES=8 f
 top-tall-signoff-7,top,signoff,-0.038,,-0.098,,0,,"signoff run -D variant=tall -j 10 --record on top-tall-keepout-build-2 with the rewritten pending rows (16 min): SIGNOFF OPEN, 25 passed; open mutants (25 of 30), antenna (1 net, 605.93 on Metal3), slack (setup -0.038 ns on 1 endpoint; hold typ -0.037, fast -0.098 ns), electrical (6 SRAM input pins over slew at slow), goals (die area); IR VDD 0.25%, VSS 0.17%; 165.7 mW"
 top-tall-signoff-7-own,top,own checks,-0.038,,-0.098,,,,"make -k TOP_VARIANT=tall own-checks on top-tall-signoff-7: scan_shift, reset_x, ir_split (VDD 0.299%, VSS 0.223%) and adc_supply (0.11 mV) pass; flat_timing fails (setup -0.038, hold -0.098 ns); slice_budgets fails (cand of slice 1, scan of all four; boundary at least +1.940 setup, +0.140 hold); clock_report fails 26 of 33 groups (registers 3.179 to 4.488 ns), slices -0.063 to +0.059 ns from the top's mean; make broadcast-stages: +0.209 / +1.312 / +4.409 / +4.952 ns"
 top-tall-keepout-handoff-1,both,handoff,,,,,,,"make handoff (slice views, then top views of top-tall-keepout-build-2) and make TOP_VARIANT=tall check-handoff: PASS, 28 checks; port slacks of both Liberty models within 1 ps of flat timing (305 top, 549 slice)"
+ci-3d9ee74,both,ci,,,,,,,".ci/run (make ci) on a clean clone of commit 3d9ee74 with an empty HOME, 16 min, exit 0: bench at both levels and coverage at the top pass, top mutants open (25 of 30), reset_x PASS, tb/clock_gates.sh PASS (12 of 12 runs, 972,879 to 6,522,600 gate pulses a run as the specification's table asks), slice to global placement with check_floorplan 343 checks pass (starting utilization 52.0%, placed 54.8%, four chains of 813 flops), early sign-off of the placed slice and the synthesized top"

@@ -19,37 +19,70 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The slice `siena_slice` is **signed off**: SIGNOFF PASS (run slice-signoff-7, setup +1.413 ns, hold +0.030 ns,
-IR drop 0.049% on VDD and 0.052% on VSS, DRC and LVS clean), on a layout with its grid on Metal5 and TopMetal1 and
-its timing views written per corner from the extraction scaled as sign-off scales it (runs/slice_signoff.rst).
+The slice `siena_slice` is **signed off**: SIGNOFF PASS (run slice-signoff-7), on a layout with its grid on Metal5
+and TopMetal1 and its timing views written per corner from the extraction scaled as sign-off scales it
+(runs/slice_signoff.rst).
 
 The top `siena_acq` is **not signed off**: SIGNOFF OPEN, 25 checks pass (run top-tall-signoff-7). Its layout was
-built by make with every default stage (global and detailed route, both rounds of the timing ECO, the antenna
-stage in up to three rounds) from an empty top folder, on the slice of slice-signoff-7 (runs
-top-tall-keepout-build-1 and -2, runs/top_closure.rst, ninth pass). Routing (0 router violations), DRC on the
-kit's main rules, LVS, the clock checks (slew and port-register skew), IR drop, equivalence and the gate-level
-runs pass. Open, each with its row and figure in `signoff/pending`: setup (-0.038 ns on 1 endpoint), hold at the
-typical and fast corners (-0.037 and -0.098 ns on 1 and 2 endpoints), 6 SRAM input pins over their slew limit at
-the slow corner, 1 antenna net, the die area and the mutant bar. No timing, clock, electrical, antenna, routing, DRC or
-LVS figure is worse than release 1.0's. IR drop on VDD reads 0.25% against release 1.0's 0.210%, within its 1.5% limit.
+built by make with every default stage (global and detailed route, both rounds of the timing ECO, the antenna stage
+in up to three rounds) from an empty top folder, on the slice of slice-signoff-7 (runs top-tall-keepout-build-1 and
+-2, runs/top_closure.rst, ninth pass). Open, each with its row and figure in `signoff/pending`: setup at the slow
+corner, hold at the typical and fast corners at one accumulator replay register, six SRAM input pins over their
+slew limit at the slow corner, one antenna net, the die area and the mutant bar, and, in rows of the project's own,
+the starting utilization, the aspect ratio, the clock budget and the slice budgets. Flat timing across both levels
+finds the same worst slacks as sign-off, and in it the ADC interface meets setup and hold at both corners (run
+top-tall-signoff-7-own).
 
-| item | specification | this build (top-tall-signoff-7) | release 1.0 (top-tall-release-1) |
-|---|---|---|---|
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks pass; mutants, antenna, slack, electrical and goals open | SIGNOFF OPEN, 24 checks pass |
-| routing, DRC (main rules), LVS | clean | 0 router violations, 0 DRC markers, LVS pass | the same |
-| setup, slow, func | 10.016 ns | -0.038 ns, 1 of 9,194 endpoints | -1.167 ns, 62 endpoints |
-| hold, slow / typical / fast | met | pass / -0.037 ns (1 endpoint) / -0.098 ns (2 endpoints) | -0.433 / -0.170 / -0.208 ns |
-| recovery and removal | met | pass at every corner | not recorded |
-| clock slew / port-register skew | 150 ps / 0.5 ns | pass / 0.364 ns slow, 0.220 typical, 0.154 fast | 189 ps on 2 pins / 0.649 ns slow |
-| slew and capacitance | the Liberty limits | 6 SRAM input pins over slew at the slow corner (worst 0.825 ns against 0.595 ns); capacitance passes | 117 slew and 51 capacitance pins |
-| antennas | none over the ratio | 1 net (312 before the antenna stage) | 2 nets |
-| IR drop | 1.5% | VDD 0.25%, VSS 0.17% | VDD 0.210%, VSS 0.357% |
-| power | (workload) | 165.7 mW | 165.4 mW |
-| mutants | 26 of 30 | 25 of 30 (open) | 25 of 30 |
-| outline | 7,128,400 um2 at 50% starting utilization | 5,223.84 x 1,489.32 um, 7,779,969 um2 at 26% (open) | the same |
-| own checks (`make -k own-checks`) | pass | 4 of 7 pass: scan shift, reset, IR split (VDD 0.299%, VSS 0.223% for both levels) and ADC supply (0.11 mV); flat timing fails as sign-off does, the slice budgets fail for cand (slice 1) and scan, the clock budget fails in 26 of 33 groups with the four slices within 0.07 ns of the top's registers (top-tall-signoff-7-own) | 4 of 7 pass |
-| broadcast stages (`make broadcast-stages`) | met | +0.209, +1.312, +4.409 and +4.952 ns at the slow corner | not run |
-| hand-off views, `make check-handoff` | views pass | written from this layout; 28 checks pass, every port slack of the Liberty models within 1 ps of flat timing (305 at the top, 549 at the slice) | pass |
+The table gives every target of the specification against its measured figure. Layout figures are this build's.
+RTL, bench and synthesis figures do not depend on the layout, and the run named is the one that measured them.
+Release 1.0's figures (section Release 1.0) are given beside them.
+
+| target | specification | measured | run | release 1.0 |
+|---|---|---|---|---|
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | slice-signoff-7 | SIGNOFF PASS, 29 checks, and 30 with `--release` |
+| slice timing, both modes | 10.016 ns, setup at the slow corner, hold at every corner | setup +1.413 ns (slow), hold +0.030 ns (fast) | slice-signoff-7 | +0.832 ns, +0.066 ns |
+| slice routing, DRC, LVS, IR drop | clean, 1.5% a rail | 0 router violations, 0 DRC markers, LVS pass; VDD 0.049%, VSS 0.052% | slice-signoff-7 | clean; 0.05% |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks pass; mutants, antenna, slack, electrical and goals open | top-tall-signoff-7 | SIGNOFF OPEN, 24 checks pass |
+| top routing, DRC (main rules), LVS | clean | 0 router violations, 0 DRC markers, LVS pass | top-tall-signoff-7 | the same |
+| top setup, functional mode | 10.016 ns at the slow corner, 0.3 ns uncertainty, 5% OCV | -0.038 ns, 1 of 9,194 endpoints (open) | top-tall-signoff-7 | -1.167 ns, 62 endpoints |
+| top setup, scan shift (25 MHz) | 40 ns | +10.285 ns at the slow corner, the recovery of `rst_n` at a flop; data paths +15.197 ns | top-tall-signoff-7 | +10.873 ns |
+| top hold, both modes | 50 ps uncertainty, slow / typical / fast | +0.096 ns / -0.037 ns (1 endpoint) / -0.098 ns (2 endpoints), open at typical and fast | top-tall-signoff-7 | -0.433 / -0.170 / -0.208 ns |
+| recovery and removal | met | pass at every corner, at least +1.506 ns and +0.495 ns | top-tall-signoff-7 | not recorded |
+| I/O budgets, inputs | 4.0 ns on the register port and trigger, 5.0 ns on `res_ready` (scan inputs 4.0 ns, the project's own) | setup +0.933 ns (`reg_req`, slow), hold +0.074 ns (`reg_wdata[24]`, fast) | top-tall-signoff-7 | not recorded |
+| I/O budgets, outputs | 4.0 ns on the register port, 5.0 ns on the result port (scan outputs 4.0 ns, the project's own) | setup +2.552 ns (`res_data[27]`, slow), hold +0.207 ns (`scan_out[6]`, fast) | top-tall-signoff-7 | +2.432 ns, +0.041 ns |
+| ADC interface, flat timing | setup and hold met at both corners | met: data out setup +4.884 ns (slow), hold +0.883 ns (fast); configuration setup +5.158 ns (slow), hold +0.162 ns (fast) | top-tall-signoff-7-own | met, +0.095 ns at the least |
+| flat timing across both levels | met | fails as sign-off does, setup -0.038 ns, hold -0.098 ns; every path across the slice boundary met, at least +1.940 ns setup and +0.140 ns hold | top-tall-signoff-7-own | setup -1.167 ns, hold -0.433 ns |
+| slice budgets | borne out by flat timing | not borne out for `cand_*` (slice 1) and scan (all four slices), open | top-tall-signoff-7-own | not borne out |
+| clock slew, port-register skew | 150 ps, 0.5 ns | 134.7 ps; 0.364 ns slow, 0.220 ns typical, 0.154 ns fast | top-tall-signoff-7 | 189 ps on 2 pins; 0.649 ns slow |
+| clock budget (specification, section Clocking) | registers within 0.3 ns, SRAM clocks 0.6 to 1.0 ns ahead, slices balanced | 26 of 33 groups outside (open); the four slices within 0.063 ns of the top's mean | top-tall-signoff-7-own | fails; slice 1 0.863 ns late |
+| slew, capacitance, fanout | the Liberty limits | 6 SRAM input pins over slew at the slow corner (worst 0.825 ns against 0.595 ns, open); capacitance and fanout pass | top-tall-signoff-7 | 117 slew and 51 capacitance pins |
+| antennas | none over the ratio | 1 net (605.93 against 200 on Metal3, open); 312 before the antenna stage | top-tall-signoff-7 | 2 nets |
+| static IR drop, top | 1.5% a rail | VDD 0.25%, VSS 0.17% | top-tall-signoff-7 | VDD 0.210%, VSS 0.357% |
+| static IR drop, both levels | 3% a rail | VDD 0.299%, VSS 0.223% | top-tall-signoff-7-own | VDD 0.259%, VSS 0.406% |
+| ADC supply route | DC electromigration limits at 22 mA, 12 mV | 1.1 mA/um against 16 mA/um, 0.11 mV | top-tall-signoff-7-own | 0.114 mV |
+| broadcast bus | all four slices on one cycle, at most 5 cycles after the read address | four register stages, setup +0.209, +1.312, +4.409 and +4.952 ns at the slow corner | top-tall-signoff-7-own | not run |
+| fine pass | 4,877 cycles | 4,877 cycles (workload run; frame 11,432 cycles) | top-tall-signoff-7 | the same |
+| lag engines | 12 to 20 a slice | 12 (`ENGINES`) | doc/plan.rst, section Floorplan | the same |
+| slice size | about 17,000 cells | 22,072 logic cells in synthesis (23,708 with ABC's buffers, 3,254 registers), 26,419 placed | slice-signoff-7 | 22,080 in synthesis, 26,489 placed |
+| top size | about 10,000 own cells | 17,345 logic cells in synthesis (18,739 with ABC's buffers, 3,702 registers), 28,978 placed | top-tall-signoff-7 | 18,739 in synthesis, 28,271 placed |
+| whole block | about 78,000 cells placed | 134,654 placed (28,978 in the top and 26,419 in each slice) | top-tall-signoff-7, slice-signoff-7 | 134,227 |
+| starting utilization | slices 52%, top 50% | slice 52.0%; top 26.0% (open), since 50% leaves 64,384 of global-route overflow | ci-3d9ee74; runs/top_congestion.rst, fourth attempt | the same |
+| outline | strip of about 5:1; top 7,128,400 um2, slice 816,600 um2 at most | top 5,223.84 x 1,489.32 um, 3.5:1 and 7,779,969 um2 (both open); slice 874.56 x 933.66 um, 816,542 um2 | top-tall-signoff-7, slice-signoff-7 | the same |
+| channels between slices | 25 um at most | 20.16 um | doc/plan.rst, section Floorplan | the same |
+| routing layers | slice signals to Metal5, grid on Metal5 and TopMetal1; top signals to TopMetal1, grid on TopMetal1 and TopMetal2 | no slice net above Metal5 and no slice supply above TopMetal1; no top net above TopMetal1 and no supply above TopMetal2 | slice-signoff-7, top-tall-signoff-7 | pass |
+| ADC placement | south edge at mid-length, no cells within 20 um, no routing over it | x = 2,401.92 to 2,821.92 um against the south edge; the keep-out and the obstruction on every layer come from the floorplan and the ADC's LEF, and `make check-floorplan` was not run on this build's top | top-tall-signoff-7 | the same |
+| pin sides | north: clock, reset, result port, register port, trigger, scan; south: ADC analog and supply pins only | as specified; the positions are in doc/integration.rst, section Outline and pins | top-tall-signoff-7 | the same |
+| ADC views | LEF, Liberty, Verilog stub and LVS abstract from the specification's ADC figures | `make check-views` printed VIEWS PASS on the views, which have not changed since; the top's LVS passes with the abstract | runs/adc_views.rst; top-tall-signoff-7 | the same |
+| bench | twelve runs, BENCH PASS; 90% of lines and branches covered | 12 of 12 pass; top 99.87% of lines and 98.47% of branches, slice 99.89% and 98.05% | top-tall-signoff-7, slice-signoff-7 | 12 of 12; 99.87% and 98.32% |
+| gate-level runs | every start passes | top 24 of 24 (synthesized and final netlists), slice 24 of 24, from seed1, seed2, seed3 and all ones | top-tall-signoff-7, slice-signoff-7 | top 24 of 24 |
+| equivalence | proved | sign-off's equiv and rtl checks pass at both levels | top-tall-signoff-7, slice-signoff-7 | pass |
+| mutants | 26 of 30, 14 of 20 control | top 25 of 30 (open) and 19 of 20; slice 27 of 30 and 17 of 20 | top-tall-signoff-7, slice-signoff-7 | the same |
+| clock gates | every gate as the specification's table | 12 of 12 bench runs pass, 972,879 to 6,522,600 gate pulses a run as the table asks (RTL) | ci-3d9ee74 | 12 of 12 |
+| scan | full scan, shift at 25 MHz | 8 chains of 2,088 to 2,089 flops at the top, 4 of 813 in each slice, 0 mismatches in the shift simulation | top-tall-signoff-7-own | pass |
+| reset | no control output unknown after reset | 0 of 74 samples unknown | top-tall-signoff-7-own | pass |
+| crossings | one clock, no asynchronous clock | `clk` only; 6 crossings of `rst_n` at the top and 2 in the slice, each listed | top-tall-signoff-7, slice-signoff-7 | pass |
+| power | (workload) | 165.7 mW, of which 123.8 mW in the macros and 17.6 mW in the clock tree | top-tall-signoff-7 | 165.4 mW |
+| hand-off views, `make check-handoff` | views of both levels; models agree with flat timing | written from this layout; 28 checks pass, every port slack of the Liberty models within 1 ps of flat timing (305 at the top, 549 at the slice) | top-tall-keepout-handoff-1 | pass |
 
 At the specification's 50% starting utilization the top does not route. A fourth attempt sized the main channel
 from the nets that cross it: 50% leaves 64,384 of overflow, and the densest outline that routes globally is 27%,
@@ -86,11 +119,10 @@ release build). `make handoff` and
 | `make check-handoff` | pass | every port slack of the Liberty models within 1 ps of flat timing (305 at the top, 549 at the slice) | top-tall-release-handoff-1 |
 | own checks | 4 of 7 pass | scan shift, reset, IR split, ADC supply pass; flat timing, slice budgets and the clock budget fail | top-tall-release-own-1 |
 
-What stays open, each in `signoff/pending` with its cause: the top's setup, hold, clock slew and port skew,
-slew and capacitance pins, 2 antenna nets, the mutant bar, the top's utilization, die area and aspect, the clock
-budget and the slice budgets. The release's own runs are listed in runs/runs.csv.
-
-The targets table above gives release 1.0's figures beside this build's.
+Release 1.0 left open the top's setup, hold, clock slew and port skew, slew and capacitance pins, 2 antenna
+nets, the mutant bar, the top's utilization, die area and aspect, the clock budget and the slice budgets, each with
+its row in `signoff/pending` at commit 318fa0d. The release's own runs are listed in runs/runs.csv, and the targets
+table above gives its figures beside this build's.
 
 Figures come from the runs named, which runs/runs.csv describes.
 
@@ -127,5 +159,6 @@ A stage is redone when the content of one of its inputs changes: make keeps a ha
 slice's views (`SLICE_ABSTRACT=placed`).
 
 Open items are listed in `signoff/pending`, each with its figure. The project's own checks (scan shift, reset to
-known values, flat timing, clock skew, IR split and ADC supply) are in `scripts/`, with their runs in
-runs/own_checks.rst.
+known values, flat timing, slice budgets, clock budget, IR split and ADC supply) are in `scripts/`, with their
+first runs in runs/own_checks.rst. Their run on this build is top-tall-signoff-7-own, whose flat timing is in
+runs/flat_timing.rst.
