@@ -124,7 +124,9 @@ above TopMetal2 (``top-tall-signoff-7``), which routed this much wire:
 The ADC (``u_adc``) sits at x = 2,401.92 to 2,821.92 um and y = 7.56 to
 268.38 um, against the south edge. Inside the block nothing is placed within
 20 um of it and nothing is routed over it, and its views obstruct every
-layer. The chip needs no keep-out of its own beyond the block's outline. The
+layer. A query of the database that ``top-tall-signoff-7`` signed off found
+no instance within 20 um, and no wire over it other than the four analog
+inputs' own routes to its pins. The chip needs no keep-out of its own beyond the block's outline. The
 analog inputs and the ADC supply are meant to run straight south to the RF
 front end, as the block's pins are placed for them.
 

@@ -70,7 +70,7 @@ Release 1.0's figures (section Release 1.0) are given beside them.
 | outline | strip of about 5:1; top 7,128,400 um2, slice 816,600 um2 at most | top 5,223.84 x 1,489.32 um, 3.5:1 and 7,779,969 um2 (both open); slice 874.56 x 933.66 um, 816,542 um2 | top-tall-signoff-7, slice-signoff-7 | the same |
 | channels between slices | 25 um at most | 20.16 um | doc/plan.rst, section Floorplan | the same |
 | routing layers | slice signals to Metal5, grid on Metal5 and TopMetal1; top signals to TopMetal1, grid on TopMetal1 and TopMetal2 | no slice net above Metal5 and no slice supply above TopMetal1; no top net above TopMetal1 and no supply above TopMetal2 | slice-signoff-7, top-tall-signoff-7 | pass |
-| ADC placement | south edge at mid-length, no cells within 20 um, no routing over it | x = 2,401.92 to 2,821.92 um against the south edge; the keep-out and the obstruction on every layer come from the floorplan and the ADC's LEF, and `make check-floorplan` was not run on this build's top | top-tall-signoff-7 | the same |
+| ADC placement | south edge at mid-length, no cells within 20 um, no routing over it | x = 2,401.92 to 2,821.92 um against the south edge; no instance within 20 um and no wire over it but the four analog inputs' own routes to its pins, by a one-off query of the signed-off database (`make check-floorplan`, which holds the keep-out at placement, was not run on this build's top) | top-tall-signoff-7 | the same |
 | pin sides | north: clock, reset, result port, register port, trigger, scan; south: ADC analog and supply pins only | as specified; the positions are in doc/integration.rst, section Outline and pins | top-tall-signoff-7 | the same |
 | ADC views | LEF, Liberty, Verilog stub and LVS abstract from the specification's ADC figures | `make check-views` printed VIEWS PASS on the views, which have not changed since; the top's LVS passes with the abstract | runs/adc_views.rst; top-tall-signoff-7 | the same |
 | bench | twelve runs, BENCH PASS; 90% of lines and branches covered | 12 of 12 pass; top 99.87% of lines and 98.47% of branches, slice 99.89% and 98.05% | top-tall-signoff-7, slice-signoff-7 | 12 of 12; 99.87% and 98.32% |
