@@ -19,13 +19,25 @@ model:
 include flow/flow.mk
 include flow/handoff.mk
 
-# CI: function at both levels, mutants, the slice through global placement and
-# the early constraint runs; see the README
+# the layout antenna check (scripts/antenna_gds.py) on two small layouts: it
+# must fail on a long wire into a gate, with the ratio read, and pass once a
+# diode joins the wire
+ANTENNA_TEST = build/tests/antenna_gds
+.PHONY: test-antenna-gds
+test-antenna-gds:
+	$(PYTHON) tests/antenna_gds/fixture.py $(ANTENNA_TEST)
+	! $(PYTHON) scripts/antenna_gds.py --gds $(ANTENNA_TEST)/long_wire.gds --top fixture --threads 2 --out $(ANTENNA_TEST)/long_wire
+	grep -E "^GATE at .*highest ratio 49[0-9]\.[0-9], first rule Ant\.b_Metal2" $(ANTENNA_TEST)/long_wire/antenna_strict.txt
+	$(PYTHON) scripts/antenna_gds.py --gds $(ANTENNA_TEST)/long_wire_diode.gds --top fixture --threads 2 --out $(ANTENNA_TEST)/long_wire_diode
+
+# CI: function at both levels, mutants, the layout antenna check's test, the
+# slice through global placement and the early constraint runs; see the README
 ci:
 	signoff run signoff/siena_slice.toml --only lock,design,bench --out build/ci/slice_bench
 	signoff run signoff/siena_acq.toml --only lock,design,bench,coverage,mutants --out build/ci/top_bench
 	scripts/reset_x.sh
 	tb/clock_gates.sh
+	$(MAKE) test-antenna-gds
 	$(MAKE) ci-slice
 	signoff run signoff/siena_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb --out build/ci/slice_early
 	$(MAKE) synth-top SLICE_ABSTRACT=placed
@@ -43,8 +55,22 @@ CHECK_STAGE ?= 6_final
 PLACED = build/checks/flat/placed
 
 .PHONY: own-checks check-scan check-reset check-flat check-flat-placed check-budgets check-clock check-ir check-adc-supply check-clock-gates
+.PHONY: check-diodes check-antenna-gds
 
-own-checks: check-scan check-reset check-flat check-budgets check-clock check-ir check-adc-supply
+own-checks: check-scan check-reset check-flat check-budgets check-clock check-ir check-adc-supply check-diodes check-antenna-gds
+
+# a diode beside every guarded pin, on both levels' CHECK_STAGE databases
+check-diodes:
+	$(call stage,$(SLICE_ORFS) CHECK_STAGE=$(CHECK_STAGE),flow/tcl/check_diodes.tcl,check_diodes)
+	$(call stage,$(TOP_ORFS) CHECK_STAGE=$(CHECK_STAGE),flow/tcl/check_diodes.tcl,check_diodes)
+
+# antenna ratios on the streamed layouts, with the metal and gates inside the
+# macros (scripts/antenna_gds.py); the top's run takes over half an hour
+ANTENNA_GDS_OUT = build/checks/antenna_gds
+ANTENNA_GDS_THREADS ?= 8
+check-antenna-gds:
+	$(PYTHON) scripts/antenna_gds.py --gds $(SLICE_RESULTS)/6_final.gds --top siena_slice --threads $(ANTENNA_GDS_THREADS) --out $(ANTENNA_GDS_OUT)/siena_slice
+	$(PYTHON) scripts/antenna_gds.py --gds $(TOP_RESULTS)/6_final.gds --top siena_acq --threads $(ANTENNA_GDS_THREADS) --out $(ANTENNA_GDS_OUT)/siena_acq
 
 check-scan:
 	$(PYTHON) scripts/scan_shift.py --slice $(SLICE_RESULTS)/$(CHECK_STAGE).odb --top $(TOP_RESULTS)/$(CHECK_STAGE).odb

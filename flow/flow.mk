@@ -78,7 +78,7 @@ cts-slice: $(SLICE_RESULTS)/4_cts.odb
 route-slice: $(SLICE_RESULTS)/5_route.odb
 final-slice: $(SLICE_RESULTS)/6_final.gds
 
-ROUTE_SCRIPTS = flow/tcl/global_route.tcl flow/tcl/detail_route.tcl flow/tcl/wire_rc.tcl
+ROUTE_SCRIPTS = flow/tcl/global_route.tcl flow/tcl/detail_route.tcl flow/tcl/wire_rc.tcl flow/tcl/diodes.tcl
 
 $(SLICE_RESULTS)/4_cts.odb: $(call sha,$(SLICE_RESULTS)/3_place.odb flow/tcl/clock_tree.tcl flow/slice/config.mk)
 	$(call stage,$(SLICE_ORFS),flow/tcl/clock_tree.tcl,4_1_cts)
@@ -91,7 +91,7 @@ $(SLICE_RESULTS)/5_route.odb: $(call sha,$(SLICE_RESULTS)/4_cts.odb $(ROUTE_SCRI
 $(SLICE_RESULTS)/5_5_reroute.odb: $(call sha,$(SLICE_RESULTS)/5_route.odb flow/tcl/reroute.tcl flow/slice/config.mk)
 	$(call stage,$(SLICE_ORFS),flow/tcl/reroute.tcl,5_5_reroute)
 
-$(SLICE_RESULTS)/6_final.gds: $(call sha,$(SLICE_RESULTS)/5_5_reroute.odb flow/tcl/final.tcl flow/slice/config.mk)
+$(SLICE_RESULTS)/6_final.gds: $(call sha,$(SLICE_RESULTS)/5_5_reroute.odb flow/tcl/final.tcl flow/tcl/diodes.tcl flow/slice/config.mk)
 	$(call stage,$(SLICE_ORFS) FINAL_INPUT=5_5_reroute,flow/tcl/final.tcl,6_final)
 	$(SLICE_ORFS) do-gds
 
@@ -179,11 +179,11 @@ TOP_EMPTY_CELLS = RM_IHPSG13_[0-9]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE
 # (extraction in a session of its own, flow/tcl/extract.tcl)
 # The second round starts from the first one's extraction, where the first
 # round's new nets have their routed parasitics.
-$(TOP_RESULTS)/5_3_eco.odb: $(call sha,$(TOP_RESULTS)/5_route.odb flow/tcl/extract.tcl flow/tcl/eco.tcl flow/tcl/wire_rc.tcl flow/top/config.mk $(SLICE_VIEWS))
+$(TOP_RESULTS)/5_3_eco.odb: $(call sha,$(TOP_RESULTS)/5_route.odb flow/tcl/extract.tcl flow/tcl/eco.tcl flow/tcl/diodes.tcl flow/tcl/wire_rc.tcl flow/top/config.mk $(SLICE_VIEWS))
 	$(call stage,$(TOP_ORFS) EXTRACT_STAGE=5_route,flow/tcl/extract.tcl,5_3_extract)
 	$(call stage,$(TOP_ORFS) ECO_INPUT=5_route ECO_OUTPUT=5_3_eco,flow/tcl/eco.tcl,5_3_eco)
 
-$(TOP_RESULTS)/5_3_eco2.odb: $(call sha,$(TOP_RESULTS)/5_3_eco.odb flow/tcl/extract.tcl flow/tcl/eco.tcl flow/tcl/wire_rc.tcl flow/top/config.mk $(SLICE_VIEWS))
+$(TOP_RESULTS)/5_3_eco2.odb: $(call sha,$(TOP_RESULTS)/5_3_eco.odb flow/tcl/extract.tcl flow/tcl/eco.tcl flow/tcl/diodes.tcl flow/tcl/wire_rc.tcl flow/top/config.mk $(SLICE_VIEWS))
 	$(call stage,$(TOP_ORFS) EXTRACT_STAGE=5_3_eco,flow/tcl/extract.tcl,5_3_extract2)
 	$(call stage,$(TOP_ORFS) ECO_INPUT=5_3_eco ECO_OUTPUT=5_3_eco2,flow/tcl/eco.tcl,5_3_eco2)
 
@@ -207,7 +207,7 @@ $(TOP_RESULTS)/5_4_antenna.odb: $(call sha,$(TOP_RESULTS)/$(TOP_ROUTED).odb flow
 # top edge of the history banks, and the second 22 minutes.
 TOP_ANTENNA ?= 1
 TOP_FINAL_INPUT = $(if $(filter 1,$(TOP_ANTENNA)),5_4_antenna,$(TOP_ROUTED))
-$(TOP_RESULTS)/6_final.gds: $(call sha,$(TOP_RESULTS)/$(TOP_FINAL_INPUT).odb flow/tcl/final.tcl flow/top/config.mk)
+$(TOP_RESULTS)/6_final.gds: $(call sha,$(TOP_RESULTS)/$(TOP_FINAL_INPUT).odb flow/tcl/final.tcl flow/tcl/diodes.tcl flow/top/config.mk)
 	$(call stage,$(TOP_ORFS) FINAL_INPUT=$(TOP_FINAL_INPUT),flow/tcl/final.tcl,6_final)
 	$(TOP_ORFS) GDS_ALLOW_EMPTY='$(TOP_EMPTY_CELLS)' do-gds
 

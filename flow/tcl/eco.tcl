@@ -215,6 +215,12 @@ remove_unplaceable_buffers $before
 rename design_is_routed {}
 rename design_is_routed_flow design_is_routed
 
+# a net that the repairs split (a hold buffer before an SRAM pin) gets its
+# diode again (flow/tcl/diodes.tcl); the diode is a new cell, so its net is
+# routed again below
+source flow/tcl/diodes.tcl
+puts "eco: [guard_diodes guard_diode free] diodes added beside guarded pins"
+
 # Only new and resized cells move: the others are locked around legalization.
 set locked {}
 foreach inst [[design_block] getInsts] {

@@ -17,6 +17,11 @@ write_verilog $::env(RESULTS_DIR)/$name.v
 write_def $::env(RESULTS_DIR)/$name.def
 file copy -force $::env(SDC_FILE) $::env(RESULTS_DIR)/$name.sdc
 
+# every guarded pin has a diode beside it (flow/tcl/diodes.tcl); a miss stops
+# the build here, before the layout is streamed
+source flow/tcl/diodes.tcl
+check_guard_diodes $::env(REPORTS_DIR)/6_diodes.rpt
+
 # figures for the run records
 estimate_parasitics -global_routing
 report_worst_slack -max

@@ -31,6 +31,14 @@ if {[file exists $::env(LEVEL_DIR)/route_prepare.tcl]} {
   source $::env(LEVEL_DIR)/route_prepare.tcl
 }
 
+# diodes beside the gates inside macros and at the slice's ports
+# (flow/tcl/diodes.tcl), legalized with the level's padding
+source flow/tcl/diodes.tcl
+puts "diodes: [guard_diodes guard_diode] added beside guarded pins"
+detailed_placement
+release_guard_diodes
+global_connect
+
 pin_access
 # The database is saved even with overflow, so that the congestion map can be
 # read. Check the final congestion report before detailed routing.
@@ -77,7 +85,10 @@ if {![info exists ::env(ROUTE_REPAIR)] || $::env(ROUTE_REPAIR)} {
   }
   remove_unplaceable_buffers $known
   global_route -start_incremental
+  # a net that the repairs split gets its diode again
+  puts "diodes: [guard_diodes guard_diode] added after the repairs"
   detailed_placement -max_displacement {600 600}
+  release_guard_diodes
   global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/5_1_grt_repair.rpt
   estimate_parasitics -global_routing
   report_modes
