@@ -160,3 +160,6 @@ top-tall-signoff-7,top,signoff,-0.038,,-0.098,,0,,"signoff run -D variant=tall -
 top-tall-signoff-7-own,top,own checks,-0.038,,-0.098,,,,"make -k TOP_VARIANT=tall own-checks on top-tall-signoff-7: scan_shift, reset_x, ir_split (VDD 0.299%, VSS 0.223%) and adc_supply (0.11 mV) pass; flat_timing fails (setup -0.038, hold -0.098 ns); slice_budgets fails (cand of slice 1, scan of all four; boundary at least +1.940 setup, +0.140 hold); clock_report fails 26 of 33 groups (registers 3.179 to 4.488 ns), slices -0.063 to +0.059 ns from the top's mean; make broadcast-stages: +0.209 / +1.312 / +4.409 / +4.952 ns"
 top-tall-keepout-handoff-1,both,handoff,,,,,,,"make handoff (slice views, then top views of top-tall-keepout-build-2) and make TOP_VARIANT=tall check-handoff: PASS, 28 checks; port slacks of both Liberty models within 1 ps of flat timing (305 top, 549 slice)"
 ci-3d9ee74,both,ci,,,,,,,".ci/run (make ci) on a clean clone of commit 3d9ee74 with an empty HOME, 16 min, exit 0: bench at both levels and coverage at the top pass, top mutants open (25 of 30), reset_x PASS, tb/clock_gates.sh PASS (12 of 12 runs, 972,879 to 6,522,600 gate pulses a run as the specification's table asks), slice to global placement with check_floorplan 343 checks pass (starting utilization 52.0%, placed 54.8%, four chains of 813 flops), early sign-off of the placed slice and the synthesized top"
+slice-diodes-build-1,slice,6_final,,,,,,,"make NUM_CORES=8 final-slice abstract-slice at commit 363f0a8 (its reach of 15 um for cells) from an empty build folder on a new machine: 260 diodes before global routing (44 SRAM inputs, 216 gates on input ports), 6 more after the repairs, 0 router violations after the reroute stage; final stage's diode check: every guarded pin within reach (farthest 24.86 um from an SRAM pin, 11.77 um from a gate). A first build at a reach of 10 um stopped at the final stage with one port load 10.32 um from its diode"
+slice-signoff-8,slice,signoff,1.376,,0.031,,0,450766,"signoff run signoff/siena_slice.toml -j 4 --record on slice-diodes-build-1: SIGNOFF PASS (29 passed), antenna 0 nets, DRC 0, LVS pass, IR VDD 0.049% VSS 0.052%, power 20.67 mW"
+antenna-gds-slice-1,slice,6_final,,,,,,,"python3 scripts/antenna_gds.py on the GDS of slice-diodes-build-1 (3 threads, about 5 minutes): 31 rules run, 0 markers"

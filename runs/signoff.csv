@@ -31,16 +31,16 @@ siena_acq-tall_e,timed_endpoints,25991
 siena_acq-tall_e,wire_length_um,4.85507e+06
 siena_slice,bench_fine_pass_cycles,4877
 siena_slice,bench_frame_cycles,11432
-siena_slice,cell_area_um2,449447
+siena_slice,cell_area_um2,450766
 siena_slice,core_area_um2,789210
 siena_slice,die_area_um2,816542
-siena_slice,excepted_endpoints,6514
+siena_slice,excepted_endpoints,6518
 siena_slice,exceptions,3
-siena_slice,hold_slack_ns,0.030369
+siena_slice,hold_slack_ns,0.031392
 siena_slice,max_delays_ns,12.504
 siena_slice,period_ns,10.016
-siena_slice,power_mw,20.6628
-siena_slice,setup_slack_ns,1.41278
+siena_slice,power_mw,20.6684
+siena_slice,setup_slack_ns,1.37627
 siena_slice,synth_cells,23708
-siena_slice,timed_endpoints,19823
-siena_slice,wire_length_um,1.18959e+06
+siena_slice,timed_endpoints,19825
+siena_slice,wire_length_um,1.19155e+06

@@ -239,3 +239,41 @@ The views are now written from a copy of the extraction scaled for each
 corner (1.12 slow, 1.0 typical, 0.88 fast), so the slice's own sign-off
 figures are unaffected by that change, while the top reads slower slice
 arcs at the slow corner and faster ones at the fast corner.
+
+Slice with guard diodes (slice-diodes-build-1, slice-signoff-8)
+---------------------------------------------------------------
+
+The abstracts hide from ``check_antennas`` the metal and gates inside the
+SRAM and, at the top, inside the slice, so nets into them can break the
+kit's ratio in the GDS while sign-off's antenna check passes.
+``flow/tcl/diodes.tcl`` now puts a diode beside each SRAM input that no tie
+cell drives and beside each gate that an input port drives, before global
+routing. Built with ``make final-slice abstract-slice`` from an empty build
+folder (8 threads), the slice got 260 such diodes (44 SRAM inputs, 216 port
+loads, most of them the tree stage's hold buffers at the pins), and 6 more
+after the repairs at global route. The final stage's check found every
+guarded pin within reach: the farthest diode is 24.86 um from its SRAM pin,
+beyond the SRAM's 20 um keep-out, and 11.77 um from a gate. The reroute of
+``_07958_`` still runs; its router ended with 0 violations.
+
+``signoff run signoff/siena_slice.toml -j 4 --record`` (slice-signoff-8)::
+
+   PASS  antenna      1 of 1 items passed, 108 s
+   PASS  ir           2 of 2 items passed, 1172 s
+   SIGNOFF PASS siena_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+==================================  ===============  ===============
+figure                              slice-signoff-7  slice-signoff-8
+==================================  ===============  ===============
+setup WNS (slow, func)              +1.413 ns        +1.376 ns
+hold WNS (fast)                     +0.030 ns        +0.031 ns
+IR drop, VDD and VSS                0.049%, 0.052%   0.049%, 0.052%
+cell area                           449,447 um2      450,766 um2
+wire length                         1,189,590 um     1,191,553 um
+power (workload)                    20.66 mW         20.67 mW
+==================================  ===============  ===============
+
+The layout antenna check (``scripts/antenna_gds.py``, the kit's deck with a
+layer's metal counted until a diode joins the gate at that layer) ran on
+this slice's GDS with the SRAM's metal and gates (run antenna-gds-slice-1,
+3 threads, about 5 minutes): 31 rules, 0 markers.
