@@ -206,7 +206,13 @@ $(TOP_RESULTS)/5_4_antenna.odb: $(call sha,$(TOP_RESULTS)/$(TOP_ROUTED).odb flow
 # round's router needed 14 rounds (97 minutes) to clear the shorts along the
 # top edge of the history banks, and the second 22 minutes.
 TOP_ANTENNA ?= 1
-TOP_FINAL_INPUT = $(if $(filter 1,$(TOP_ANTENNA)),5_4_antenna,$(TOP_ROUTED))
+TOP_ANTENNA_OUTPUT = $(if $(filter 1,$(TOP_ANTENNA)),5_4_antenna,$(TOP_ROUTED))
+
+# antenna diodes off macros and blockages (flow/tcl/diode_repair.tcl)
+$(TOP_RESULTS)/5_5_diodes.odb: $(call sha,$(TOP_RESULTS)/$(TOP_ANTENNA_OUTPUT).odb flow/tcl/diode_repair.tcl flow/tcl/diodes.tcl flow/top/config.mk)
+	$(call stage,$(TOP_ORFS) DIODE_REPAIR_INPUT=$(TOP_ANTENNA_OUTPUT),flow/tcl/diode_repair.tcl,5_5_diodes)
+
+TOP_FINAL_INPUT = 5_5_diodes
 $(TOP_RESULTS)/6_final.gds: $(call sha,$(TOP_RESULTS)/$(TOP_FINAL_INPUT).odb flow/tcl/final.tcl flow/tcl/diodes.tcl flow/top/config.mk)
 	$(call stage,$(TOP_ORFS) FINAL_INPUT=$(TOP_FINAL_INPUT),flow/tcl/final.tcl,6_final)
 	$(TOP_ORFS) GDS_ALLOW_EMPTY='$(TOP_EMPTY_CELLS)' do-gds

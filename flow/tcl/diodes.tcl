@@ -169,7 +169,7 @@ proc diode_sites_init {mode} {
   set ::diode_row_height 0
   foreach row [[design_block] getRows] {
     set box [$row getBBox]
-    dict lappend ::diode_rows [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth]]
+    dict lappend ::diode_rows [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient]]
     set ::diode_row_height [[$row getSite] getHeight]
   }
   if {$::diode_row_height == 0} {
@@ -191,6 +191,11 @@ proc diode_sites_init {mode} {
       }
     }
   }
+  # Rows may run under a macro or a placement blockage, which the
+  # legalization knows and this search must be told.
+  foreach box [diode_blocked_boxes] {
+    diode_take $box
+  }
   foreach inst [[design_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || ![$inst isPlaced]} {
@@ -203,10 +208,104 @@ proc diode_sites_init {mode} {
   }
 }
 
+# boxes of the placed macros and of the placement blockages
+proc diode_blocked_boxes {} {
+  set boxes {}
+  foreach inst [[design_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst isPlaced]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  foreach blockage [[design_block] getBlockages] {
+    lappend boxes [$blockage getBBox]
+  }
+  return $boxes
+}
+
 proc diode_take {box} {
-  for {set y [$box yMin]} {$y < [$box yMax]} {incr y $::diode_row_height} {
+  # every row whose span meets the box
+  set first [expr { $::diode_y0 + int(floor(double([$box yMin] - $::diode_y0) / $::diode_row_height)) * $::diode_row_height }]
+  for {set y $first} {$y < [$box yMax]} {incr y $::diode_row_height} {
+    if {$y + $::diode_row_height <= [$box yMin]} {
+      continue
+    }
     dict lappend ::diode_taken $y [list [$box xMin] [$box xMax]]
   }
+}
+
+proc boxes_overlap {a b} {
+  return [expr { [$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax] }]
+}
+
+# orientation of the row under (x, y), or {} off the rows
+proc diode_row_orient {x y} {
+  if {![dict exists $::diode_rows $y]} {
+    return {}
+  }
+  foreach segment [dict get $::diode_rows $y] {
+    lassign $segment x0 x1 sw orient
+    if {$x >= $x0 && $x < $x1} {
+      return $orient
+    }
+  }
+  return {}
+}
+
+# orientations that a cell may take in a row of the given orientation
+proc diode_orients {row_orient} {
+  return [expr { $row_orient eq "R0" ? {R0 MY} : {MX R180} }]
+}
+
+# Turns every antenna diode whose orientation is not its row's, and moves
+# every one that lies on a macro, a placement blockage or off the rows to
+# the nearest free site; returns the nets whose wires must be routed again.
+# The caller has taken the filler out.
+proc move_stray_diodes {} {
+  diode_sites_init free
+  set blocked [diode_blocked_boxes]
+  set nets {}
+  foreach inst [[design_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE_ANTENNACELL" && ![is_diode_master $master]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lassign [$inst getLocation] x y
+    set stray 0
+    foreach other $blocked {
+      if {[boxes_overlap $box $other]} {
+        set stray 1
+        break
+      }
+    }
+    set row_orient [diode_row_orient $x $y]
+    if {!$stray && $row_orient ne "" && [$inst getOrient] ni [diode_orients $row_orient]} {
+      # in place, turned as its row
+      puts "diodes: [$inst getName] at ([microns $x], [microns $y]) turned from [$inst getOrient] to $row_orient"
+      $inst setOrient $row_orient
+      $inst setLocation $x $y
+    } elseif {$stray || $row_orient eq ""} {
+      set site [diode_site $x $y [$master getWidth]]
+      if {$site eq ""} {
+        error "diodes: no free site for [$inst getName]"
+      }
+      puts [format "diodes: %s moved from (%.2f, %.2f) to (%.2f, %.2f)" [$inst getName] \
+        [microns $x] [microns $y] [microns [lindex $site 0]] [microns [lindex $site 1]]]
+      $inst setOrient [lindex $site 2]
+      $inst setLocation [lindex $site 0] [lindex $site 1]
+    } else {
+      continue
+    }
+    $inst setPlacementStatus PLACED
+    diode_take [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
 }
 
 proc diode_free {y x0 x1} {
@@ -222,8 +321,8 @@ proc diode_free {y x0 x1} {
   return 1
 }
 
-# nearest free site to (tx, ty) for a cell of the given width, or {} within
-# 200 rows
+# nearest free site to (tx, ty) for a cell of the given width, as x, y and
+# the row's orientation, or {} within 200 rows
 proc diode_site {tx ty width} {
   set rh $::diode_row_height
   set k0 [expr { round(double($ty - $::diode_y0) / $rh) }]
@@ -240,7 +339,7 @@ proc diode_site {tx ty width} {
       }
       set dy [expr { abs($y - $ty) }]
       foreach segment [dict get $::diode_rows $y] {
-        lassign $segment x0 x1 sw
+        lassign $segment x0 x1 sw orient
         set last [expr { $x1 - $width }]
         if {$last < $x0} {
           continue
@@ -260,7 +359,7 @@ proc diode_site {tx ty width} {
             set moved 1
             # one site of padding either side, as the legalization keeps it
             if {[diode_free $y [expr { $x - $sw }] [expr { $x + $width + $sw }]]} {
-              set best [list $x $y]
+              set best [list $x $y $orient]
               set best_distance $distance
             }
           }
@@ -307,11 +406,15 @@ proc guard_diodes {prefix {mode firm}} {
     if {$site eq ""} {
       error "diodes: no free site near [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
-    lassign $site x y
+    lassign $site x y orient
     while {[$block findInst ${prefix}_$index] ne "NULL"} {
       incr index
     }
     set inst [odb::dbInst_create $block $master ${prefix}_$index]
+    # A FIRM cell keeps its orientation through legalization, so it takes
+    # the row's here: left at R0 in an MX row, four diodes of the first top
+    # build shorted their rails to the next row's (top-tall-diodes-signoff-1).
+    $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus [expr { $mode eq "firm" ? "FIRM" : "PLACED" }]
     [$inst findITerm A] connect [$iterm getNet]
