@@ -130,6 +130,31 @@ inputs' own routes to its pins. The chip needs no keep-out of its own beyond the
 analog inputs and the ADC supply are meant to run straight south to the RF
 front end, as the block's pins are placed for them.
 
+Antenna protection at the macro edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The abstracts of the SRAMs and of the slice do not show the flow's antenna
+check all the metal and gate area behind their pins, so each level puts an
+antenna diode (``sg13g2_antennanp``) beside the gates that sit behind a macro
+edge, before global routing (``flow/tcl/diodes.tcl``):
+
+- inside the slice, beside each gate that one of its input ports drives, so
+  that a parent's wire of any length on a slice input reaches gates that a
+  diode protects from Metal1 on;
+- at both levels, beside each SRAM input that no tie cell drives (a tie cell
+  stands beside its SRAM pins, and its output diffusion joins at Metal1);
+- at the top, beside each input pin of the slices and of the ADC, and beside
+  each top-level gate that a slice or the ADC drives;
+- at the top, beside each gate on an input port, for the chip's wire to the
+  block's pins.
+
+The final stage of each level fails where a guarded pin has no diode on its
+net within reach: 15 um for a gate, 45 um for a macro pin, whose diode stands
+beyond the macro's keep-out. The ADC is a black box without layout, so no
+check on the GDS sees gates behind its pins; its views declare their antenna
+areas. ``make check-antenna-gds`` measures the ratios on the streamed GDS of
+both levels, with the metal and gates inside the macros.
+
 Supply
 ------
 

@@ -1,19 +1,19 @@
 name,figure,value
 siena_acq-tall,bench_fine_pass_cycles,4877
 siena_acq-tall,bench_frame_cycles,11432
-siena_acq-tall,cell_area_um2,522965
+siena_acq-tall,cell_area_um2,531616
 siena_acq-tall,core_area_um2,7.67834e+06
 siena_acq-tall,die_area_um2,7.77997e+06
-siena_acq-tall,excepted_endpoints,7496
+siena_acq-tall,excepted_endpoints,7486
 siena_acq-tall,exceptions,3
-siena_acq-tall,hold_slack_ns,-0.097664
+siena_acq-tall,hold_slack_ns,0.032965
 siena_acq-tall,max_delays_ns,25.008
 siena_acq-tall,period_ns,10.016
-siena_acq-tall,power_mw,165.672
-siena_acq-tall,setup_slack_ns,-0.038201
+siena_acq-tall,power_mw,165.695
+siena_acq-tall,setup_slack_ns,0.033769
 siena_acq-tall,synth_cells,18739
-siena_acq-tall,timed_endpoints,26018
-siena_acq-tall,wire_length_um,4.74014e+06
+siena_acq-tall,timed_endpoints,26013
+siena_acq-tall,wire_length_um,4.79506e+06
 siena_acq-tall_e,bench_fine_pass_cycles,4877
 siena_acq-tall_e,bench_frame_cycles,11432
 siena_acq-tall_e,cell_area_um2,511176

@@ -19,19 +19,27 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The slice `siena_slice` is **signed off**: SIGNOFF PASS (run slice-signoff-7), on a layout with its grid on Metal5
-and TopMetal1 and its timing views written per corner from the extraction scaled as sign-off scales it
-(runs/slice_signoff.rst).
+The slice `siena_slice` is **signed off**: SIGNOFF PASS (run slice-signoff-8), on a layout with its grid on Metal5
+and TopMetal1, an antenna diode beside every gate that its input ports drive and beside every SRAM input, and its
+timing views written per corner from the extraction scaled as sign-off scales it (runs/slice_signoff.rst). The
+layout antenna check finds no marker in its GDS, with the SRAM's metal and gates (run antenna-gds-slice-1).
 
-The top `siena_acq` is **not signed off**: SIGNOFF OPEN, 25 checks pass (run top-tall-signoff-7). Its layout was
-built by make with every default stage (global and detailed route, both rounds of the timing ECO, the antenna stage
-in up to three rounds) from an empty top folder, on the slice of slice-signoff-7 (runs top-tall-keepout-build-1 and
--2, runs/top_closure.rst, ninth pass). Open, each with its row and figure in `signoff/pending`: setup at the slow
-corner, hold at the typical and fast corners at one accumulator replay register, six SRAM input pins over their
-slew limit at the slow corner, one antenna net, the die area and the mutant bar, and, in rows of the project's own,
-the starting utilization, the aspect ratio, the clock budget and the slice budgets. Flat timing across both levels
-finds the same worst slacks as sign-off, and in it the ADC interface meets setup and hold at both corners (run
-top-tall-signoff-7-own).
+The top `siena_acq` is **not signed off**: SIGNOFF OPEN, 27 checks pass (run top-tall-diodes-signoff-2). Its layout
+was built from an empty build folder by make with every default stage (global and detailed route, both rounds of the
+timing ECO, the antenna stage) at commit 363f0a8, on the slice of slice-signoff-8, with an antenna diode beside every
+SRAM input, every slice and ADC input, every gate that they drive and every gate on an input port (run
+top-tall-diodes-build-1); a scripted stage then turned four of those diodes to their rows' orientation (run
+top-tall-diodes-fix-1, runs/top_closure.rst, tenth pass). Setup and hold now pass at every corner, and antenna, grid,
+routing, DRC and LVS pass. Open, each with its row and figure in `signoff/pending`: slew (nine pins at the slow
+corner, worst 2.853 ns against 2.507 ns on an unbuffered net of 514 um in `u_replay`, and one SRAM address pin at
+the typical and fast corners), the die area and the mutant bar, and, in rows of the project's own, the starting
+utilization, the aspect ratio, the clock budget and the slice budgets. The layout antenna check, which counts the
+metal and gates inside the SRAMs and slices, is given in the antennas row below.
+
+`make final-top` and `make final-slice` at the current commit rebuild both levels from global routing, since the
+diodes' site search changed after these builds (it now takes each row's orientation and counts macros and blockages
+as taken); that rebuild has not been run. Rows whose run is top-tall-signoff-7 or top-tall-signoff-7-own, or
+top-tall-keepout-handoff-1, were measured on the layout before the guard diodes and were not run again on this one.
 
 The table gives every target of the specification against its measured figure. Layout figures are this build's.
 RTL, bench and synthesis figures do not depend on the layout, and the run named is the one that measured them.
@@ -39,14 +47,14 @@ Release 1.0's figures (section Release 1.0) are given beside them.
 
 | target | specification | measured | run | release 1.0 |
 |---|---|---|---|---|
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | slice-signoff-7 | SIGNOFF PASS, 29 checks, and 30 with `--release` |
-| slice timing, both modes | 10.016 ns, setup at the slow corner, hold at every corner | setup +1.413 ns (slow), hold +0.030 ns (fast) | slice-signoff-7 | +0.832 ns, +0.066 ns |
-| slice routing, DRC, LVS, IR drop | clean, 1.5% a rail | 0 router violations, 0 DRC markers, LVS pass; VDD 0.049%, VSS 0.052% | slice-signoff-7 | clean; 0.05% |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks pass; mutants, antenna, slack, electrical and goals open | top-tall-signoff-7 | SIGNOFF OPEN, 24 checks pass |
-| top routing, DRC (main rules), LVS | clean | 0 router violations, 0 DRC markers, LVS pass | top-tall-signoff-7 | the same |
-| top setup, functional mode | 10.016 ns at the slow corner, 0.3 ns uncertainty, 5% OCV | -0.038 ns, 1 of 9,194 endpoints (open) | top-tall-signoff-7 | -1.167 ns, 62 endpoints |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | slice-signoff-8 | SIGNOFF PASS, 29 checks, and 30 with `--release` |
+| slice timing, both modes | 10.016 ns, setup at the slow corner, hold at every corner | setup +1.376 ns (slow), hold +0.031 ns (fast) | slice-signoff-8 | +0.832 ns, +0.066 ns |
+| slice routing, DRC, LVS, IR drop | clean, 1.5% a rail | 0 router violations, 0 DRC markers, LVS pass; VDD 0.049%, VSS 0.052% | slice-signoff-8 | clean; 0.05% |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks pass; mutants, electrical and goals open | top-tall-diodes-signoff-2 | SIGNOFF OPEN, 24 checks pass |
+| top routing, DRC (main rules), LVS | clean | 0 router violations, 0 DRC markers, LVS pass | top-tall-diodes-signoff-2 | the same |
+| top setup, functional mode | 10.016 ns at the slow corner, 0.3 ns uncertainty, 5% OCV | +0.034 ns (`u_accum/stage_first[10]` to `gen_set[1].write_data[31]`) | top-tall-diodes-signoff-2 | -1.167 ns, 62 endpoints |
 | top setup, scan shift (25 MHz) | 40 ns | +10.285 ns at the slow corner, the recovery of `rst_n` at a flop; data paths +15.197 ns | top-tall-signoff-7 | +10.873 ns |
-| top hold, both modes | 50 ps uncertainty, slow / typical / fast | +0.096 ns / -0.037 ns (1 endpoint) / -0.098 ns (2 endpoints), open at typical and fast | top-tall-signoff-7 | -0.433 / -0.170 / -0.208 ns |
+| top hold, both modes | 50 ps uncertainty, slow / typical / fast | +0.124 ns / +0.099 ns / +0.033 ns | top-tall-diodes-signoff-2 | -0.433 / -0.170 / -0.208 ns |
 | recovery and removal | met | pass at every corner, at least +1.506 ns and +0.495 ns | top-tall-signoff-7 | not recorded |
 | I/O budgets, inputs | 4.0 ns on the register port and trigger, 5.0 ns on `res_ready` (scan inputs 4.0 ns, the project's own) | setup +0.933 ns (`reg_req`, slow), hold +0.074 ns (`reg_wdata[24]`, fast) | top-tall-signoff-7 | not recorded |
 | I/O budgets, outputs | 4.0 ns on the register port, 5.0 ns on the result port (scan outputs 4.0 ns, the project's own) | setup +2.552 ns (`res_data[27]`, slow), hold +0.207 ns (`scan_out[6]`, fast) | top-tall-signoff-7 | +2.432 ns, +0.041 ns |
@@ -55,9 +63,9 @@ Release 1.0's figures (section Release 1.0) are given beside them.
 | slice budgets | borne out by flat timing | not borne out for `cand_*` (slice 1) and scan (all four slices), open | top-tall-signoff-7-own | not borne out |
 | clock slew, port-register skew | 150 ps, 0.5 ns | 134.7 ps; 0.364 ns slow, 0.220 ns typical, 0.154 ns fast | top-tall-signoff-7 | 189 ps on 2 pins; 0.649 ns slow |
 | clock budget (specification, section Clocking) | registers within 0.3 ns, SRAM clocks 0.6 to 1.0 ns ahead, slices balanced | 26 of 33 groups outside (open); the four slices within 0.063 ns of the top's mean | top-tall-signoff-7-own | fails; slice 1 0.863 ns late |
-| slew, capacitance, fanout | the Liberty limits | 6 SRAM input pins over slew at the slow corner (worst 0.825 ns against 0.595 ns, open); capacitance and fanout pass | top-tall-signoff-7 | 117 slew and 51 capacitance pins |
-| antennas | none over the ratio | 1 net (605.93 against 200 on Metal3, open); 312 before the antenna stage | top-tall-signoff-7 | 2 nets |
-| static IR drop, top | 1.5% a rail | VDD 0.25%, VSS 0.17% | top-tall-signoff-7 | VDD 0.210%, VSS 0.357% |
+| slew, capacitance, fanout | the Liberty limits | 9 pins over slew at the slow corner (worst `u_replay/_4245_/B1` 2.853 ns against 2.507 ns), 1 at the typical and fast corners (`u_accum/gen_set[1].gen_bank[0]` SRAM `A_ADDR[5]`, 0.511 ns against 0.476 ns and 0.414 ns against 0.38 ns), open; capacitance and fanout pass | top-tall-diodes-signoff-2 | 117 slew and 51 capacitance pins |
+| antennas | none over the ratio | sign-off (`check_antennas`, through the abstracts): 0 nets; 273 before the antenna stage. On the GDS with the metal and gates inside the SRAMs and slices (`make check-antenna-gds`): slice 0 markers; top 8 gates of 4 top-level cells over the ratio, 200.2 to 201.8 against 200 (`u_merge/_4691_` 201.8, `u_accum/stage_address[37]` 200.6, `u_replay/_4303_` 200.5, `place16862` 200.2; open), none inside a macro | top-tall-diodes-signoff-2; antenna-gds-slice-1, antenna-gds-top-2 | 2 nets |
+| static IR drop, top | 1.5% a rail | VDD 0.368%, VSS 0.315% | top-tall-diodes-signoff-2 | VDD 0.210%, VSS 0.357% |
 | static IR drop, both levels | 3% a rail | VDD 0.299%, VSS 0.223% | top-tall-signoff-7-own | VDD 0.259%, VSS 0.406% |
 | ADC supply route | DC electromigration limits at 22 mA, 12 mV | 1.1 mA/um against 16 mA/um, 0.11 mV | top-tall-signoff-7-own | 0.114 mV |
 | broadcast bus | all four slices on one cycle, at most 5 cycles after the read address | four register stages, setup +0.209, +1.312, +4.409 and +4.952 ns at the slow corner | top-tall-signoff-7-own | not run |
@@ -81,7 +89,7 @@ Release 1.0's figures (section Release 1.0) are given beside them.
 | scan | full scan, shift at 25 MHz | 8 chains of 2,088 to 2,089 flops at the top, 4 of 813 in each slice, 0 mismatches in the shift simulation | top-tall-signoff-7-own | pass |
 | reset | no control output unknown after reset | 0 of 74 samples unknown | top-tall-signoff-7-own | pass |
 | crossings | one clock, no asynchronous clock | `clk` only; 6 crossings of `rst_n` at the top and 2 in the slice, each listed | top-tall-signoff-7, slice-signoff-7 | pass |
-| power | (workload) | 165.7 mW, of which 123.8 mW in the macros and 17.6 mW in the clock tree | top-tall-signoff-7 | 165.4 mW |
+| power | (workload) | 165.7 mW | top-tall-diodes-signoff-2 | 165.4 mW |
 | hand-off views, `make check-handoff` | views of both levels; models agree with flat timing | written from this layout; 28 checks pass, every port slack of the Liberty models within 1 ps of flat timing (305 at the top, 549 at the slice) | top-tall-keepout-handoff-1 | pass |
 
 At the specification's 50% starting utilization the top does not route. A fourth attempt sized the main channel
@@ -135,8 +143,10 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with the ihp-sg13g2 platform, the IHP SG13
 ## Building and testing
 
 The test command is `make ci` (CI calls it through `.ci/run`, which installs what it uses). It runs the design and
-bench checks at both levels, the mutants at the top, the clock gates against the specification's table on the RTL (`tb/clock_gates.sh`), the slice through global placement with the floorplan,
-scan and constraint checks, and `signoff run --early` on the placed slice and the synthesized top.
+bench checks at both levels, the mutants at the top, the clock gates against the specification's table on the RTL
+(`tb/clock_gates.sh`), the test of the layout antenna check (`make test-antenna-gds`), the slice through global
+placement with the floorplan, scan and constraint checks, and `signoff run --early` on the placed slice and the
+synthesized top.
 
 | command | what it does |
 |---|---|
@@ -150,6 +160,9 @@ scan and constraint checks, and `signoff run --early` on the placed slice and th
 | `make clock-guides TOP_VARIANT=tall [GUIDE_STAGE=5_1_grt GUIDE_CORNER=fast]` | lists the clock nets whose global routes exceed twice their half-perimeter plus 200 um, the macro clock pins' arrivals and the hold misses at one corner, on a stage's guides and the fitted wire values (`flow/tcl/clock_guides.tcl`; fails on a stage without guides) |
 | `make check-view-agreement TOP_VARIANT=...` | compares the flow's timing view of a routed top with sign-off's, the worst 20 setup and hold endpoints of each mode within 2% of the period (runs/view_agreement.rst) |
 | `make broadcast-stages` | the worst setup slack of each of the broadcast pipeline's four stages, flat, at the slow corner, on sign-off's layouts and extraction (`scripts/broadcast_stages.tcl`) |
+| `make check-diodes [CHECK_STAGE=6_final]` | fails where a guarded pin has no antenna diode within reach on either level's database: SRAM inputs that no tie cell drives, the inputs of the slices and the ADC, the top gates that they drive, and the gates on input ports (`flow/tcl/diodes.tcl`, which puts the diodes in at global routing; the final stage runs the same check) |
+| `make check-antenna-gds` | antenna ratios on both levels' streamed GDS, with the metal and gates inside the SRAMs and slices: the kit's antenna deck with a layer's metal counted until a diode joins the gate at that layer, made at run time (`scripts/antenna_gds.py`; over half an hour on the top) |
+| `make test-antenna-gds` | that check on two small layouts: it must fail on a 300 um wire into an inverter (ratio 496.7) and pass once a diode joins the wire (`tests/antenna_gds/fixture.py`) |
 | `make views check-views` | regenerates and checks the ADC views |
 | `make handoff` | writes the hand-off views of both levels into `build/handoff/` from the signed-off databases: GDS, abstract LEF, netlist, SPEF per corner, Liberty at slow, typical and fast, SDC per mode (doc/integration.rst) |
 | `make check-handoff` | holds the views to the layout and the Liberty models to flat timing within 2% of the period (runs/handoff_checks.rst) |
@@ -159,6 +172,7 @@ A stage is redone when the content of one of its inputs changes: make keeps a ha
 slice's views (`SLICE_ABSTRACT=placed`).
 
 Open items are listed in `signoff/pending`, each with its figure. The project's own checks (scan shift, reset to
-known values, flat timing, slice budgets, clock budget, IR split and ADC supply) are in `scripts/`, with their
+known values, flat timing, slice budgets, clock budget, IR split, ADC supply, guard diodes and the layout antenna
+check) are in `scripts/` and `flow/tcl/`, with their
 first runs in runs/own_checks.rst. Their run on this build is top-tall-signoff-7-own, whose flat timing is in
 runs/flat_timing.rst.
