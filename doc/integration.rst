@@ -10,14 +10,20 @@ every metal layer of the kit, so the chip routes nothing over it.
 
 Every figure below names the run that produced it. The top level as
 laid out is the variant ``tall``, built by make with every default stage:
-routed, given two rounds of the timing ECO and then the antenna stage
-(``make final-top TOP_VARIANT=tall``, runs ``top-tall-keepout-build-1`` and
-``-2``). Its full sign-off run ``top-tall-signoff-7`` ended SIGNOFF OPEN, so
-the block is **not signed off** (README, section Status). The slice's run
-``slice-signoff-7`` passed. The project's own checks on the same layout are
-the run ``top-tall-signoff-7-own``, which wrote the ADC supply and IR reports
-in ``build/handoff/reports``, and the hand-off views were written and checked
-in the run ``top-tall-keepout-handoff-1``.
+routed, given two rounds of the timing ECO and then the antenna stage, with
+an antenna diode beside the gates at every macro edge (run
+``top-tall-diodes-build-1``, with four diodes turned to their rows'
+orientation by the scripted stage of run ``top-tall-diodes-fix-1``). Its full
+sign-off run ``top-tall-diodes-signoff-2`` ended SIGNOFF OPEN, so the block
+is **not signed off** (README, section Status). The slice's run
+``slice-signoff-8`` passed.
+
+Figures that name ``top-tall-signoff-7``, ``top-tall-signoff-7-own``,
+``top-tall-keepout-handoff-1`` or ``slice-signoff-7`` were measured on the
+layouts before the guard diodes (runs ``top-tall-keepout-build-1`` and
+``-2``) and were not measured again on this one; the pins, the outline and
+the macro placement are the same in both, while wire lengths, slacks, power
+and IR drop differ (the README's targets table gives this layout's).
 
 Outline and pins
 ----------------
