@@ -21,9 +21,10 @@ is **not signed off** (README, section Status). The slice's run
 Figures that name ``top-tall-signoff-7``, ``top-tall-signoff-7-own``,
 ``top-tall-keepout-handoff-1`` or ``slice-signoff-7`` were measured on the
 layouts before the guard diodes (runs ``top-tall-keepout-build-1`` and
-``-2``) and were not measured again on this one; the pins, the outline and
-the macro placement are the same in both, while wire lengths, slacks, power
-and IR drop differ (the README's targets table gives this layout's).
+``-2``) and were not measured again on this one. The scripts that place the
+pins, the outline and the macros did not change between the two, while wire
+lengths, slacks, power and IR drop differ (the README's targets table gives
+this layout's).
 
 Outline and pins
 ----------------
