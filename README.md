@@ -58,11 +58,11 @@ Release 1.0's figures (section Release 1.0) are given beside them.
 | recovery and removal | met | pass at every corner, at least +1.506 ns and +0.495 ns | top-tall-signoff-7 | not recorded |
 | I/O budgets, inputs | 4.0 ns on the register port and trigger, 5.0 ns on `res_ready` (scan inputs 4.0 ns, the project's own) | setup +0.933 ns (`reg_req`, slow), hold +0.074 ns (`reg_wdata[24]`, fast) | top-tall-signoff-7 | not recorded |
 | I/O budgets, outputs | 4.0 ns on the register port, 5.0 ns on the result port (scan outputs 4.0 ns, the project's own) | setup +2.552 ns (`res_data[27]`, slow), hold +0.207 ns (`scan_out[6]`, fast) | top-tall-signoff-7 | +2.432 ns, +0.041 ns |
-| ADC interface, flat timing | setup and hold met at both corners | met: data out setup +4.884 ns (slow), hold +0.883 ns (fast); configuration setup +5.158 ns (slow), hold +0.162 ns (fast) | top-tall-signoff-7-own | met, +0.095 ns at the least |
-| flat timing across both levels | met | fails as sign-off does, setup -0.038 ns, hold -0.098 ns; every path across the slice boundary met, at least +1.940 ns setup and +0.140 ns hold | top-tall-signoff-7-own | setup -1.167 ns, hold -0.433 ns |
-| slice budgets | borne out by flat timing | not borne out for `cand_*` (slice 1) and scan (all four slices), open | top-tall-signoff-7-own | not borne out |
+| ADC interface, flat timing | setup and hold met at both corners | met: data out setup +4.784 ns (slow), hold +0.708 ns (fast); configuration setup +5.567 ns (slow), hold +0.124 ns (fast) | top-tall-diodes-own-1 | met, +0.095 ns at the least |
+| flat timing across both levels | met | met: setup +0.034 ns (slow), hold +0.031 ns (fast), both modes | top-tall-diodes-own-1 | setup -1.167 ns, hold -0.433 ns |
+| slice budgets | borne out by flat timing | not borne out for `cand_*` (slice 0), scan and reset (all four slices), open; every path across the boundary met, at least +1.419 ns setup and +0.103 ns hold | top-tall-diodes-own-1 | not borne out |
 | clock slew, port-register skew | 150 ps, 0.5 ns | 134.7 ps; 0.364 ns slow, 0.220 ns typical, 0.154 ns fast | top-tall-signoff-7 | 189 ps on 2 pins; 0.649 ns slow |
-| clock budget (specification, section Clocking) | registers within 0.3 ns, SRAM clocks 0.6 to 1.0 ns ahead, slices balanced | 26 of 33 groups outside (open); the four slices within 0.063 ns of the top's mean | top-tall-signoff-7-own | fails; slice 1 0.863 ns late |
+| clock budget (specification, section Clocking) | registers within 0.3 ns, SRAM clocks 0.6 to 1.0 ns ahead, slices balanced | 25 of 33 groups outside at the slow corner (open) | top-tall-diodes-own-1 | fails; slice 1 0.863 ns late |
 | slew, capacitance, fanout | the Liberty limits | 9 pins over slew at the slow corner (worst `u_replay/_4245_/B1` 2.853 ns against 2.507 ns), 1 at the typical and fast corners (`u_accum/gen_set[1].gen_bank[0]` SRAM `A_ADDR[5]`, 0.511 ns against 0.476 ns and 0.414 ns against 0.38 ns), open; capacitance and fanout pass | top-tall-diodes-signoff-2 | 117 slew and 51 capacitance pins |
 | antennas | none over the ratio | sign-off (`check_antennas`, through the abstracts): 0 nets; 273 before the antenna stage. On the GDS with the metal and gates inside the SRAMs and slices (`make check-antenna-gds`): slice 0 markers; top 8 gates of 4 top-level cells over the ratio, 200.2 to 201.8 against 200 (`u_merge/_4691_` 201.8, `u_accum/stage_address[37]` 200.6, `u_replay/_4303_` 200.5, `place16862` 200.2; open), none inside a macro | top-tall-diodes-signoff-2; antenna-gds-slice-1, antenna-gds-top-2 | 2 nets |
 | static IR drop, top | 1.5% a rail | VDD 0.368%, VSS 0.315% | top-tall-diodes-signoff-2 | VDD 0.210%, VSS 0.357% |
@@ -86,7 +86,7 @@ Release 1.0's figures (section Release 1.0) are given beside them.
 | equivalence | proved | sign-off's equiv and rtl checks pass at both levels | top-tall-signoff-7, slice-signoff-7 | pass |
 | mutants | 26 of 30, 14 of 20 control | top 25 of 30 (open) and 19 of 20; slice 27 of 30 and 17 of 20 | top-tall-signoff-7, slice-signoff-7 | the same |
 | clock gates | every gate as the specification's table | 12 of 12 bench runs pass, 972,879 to 6,522,600 gate pulses a run as the table asks (RTL) | ci-3d9ee74 | 12 of 12 |
-| scan | full scan, shift at 25 MHz | 8 chains of 2,088 to 2,089 flops at the top, 4 of 813 in each slice, 0 mismatches in the shift simulation | top-tall-signoff-7-own | pass |
+| scan | full scan, shift at 25 MHz | 8 chains of 2,088 to 2,089 flops at the top, 4 of 813 in each slice, 0 mismatches in the shift simulation | top-tall-diodes-own-1 | pass |
 | reset | no control output unknown after reset | 0 of 74 samples unknown | top-tall-signoff-7-own | pass |
 | crossings | one clock, no asynchronous clock | `clk` only; 6 crossings of `rst_n` at the top and 2 in the slice, each listed | top-tall-signoff-7, slice-signoff-7 | pass |
 | power | (workload) | 165.7 mW | top-tall-diodes-signoff-2 | 165.4 mW |
