@@ -7,9 +7,9 @@ code, and reports the first-path lag, its magnitude and the carrier drift to the
 The top level `siena_acq` holds the ADC as a black box, six history SRAMs and ten accumulator SRAMs; four
 correlator slices `siena_slice` (twelve lag engines and one SRAM each) are hardened partitions.
 
-<img src="runs/top_routed.png" width="700" alt="routed top level, run top-tall-signoff-7">
+<img src="runs/top_routed.png" width="700" alt="routed top level, run top-tall-diodes-fix-1">
 
-The routed top of run top-tall-signoff-7 (not signed off, see Status). Release 1.0's is in
+The routed top of run top-tall-diodes-fix-1 (not signed off, see Status). Release 1.0's is in
 runs/top_routed_release.png. The routed slice is in runs/slice_routed.png, the placed top in runs/top_placed.png.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
@@ -174,5 +174,7 @@ slice's views (`SLICE_ABSTRACT=placed`).
 Open items are listed in `signoff/pending`, each with its figure. The project's own checks (scan shift, reset to
 known values, flat timing, slice budgets, clock budget, IR split, ADC supply, guard diodes and the layout antenna
 check) are in `scripts/` and `flow/tcl/`, with their
-first runs in runs/own_checks.rst. Their run on this build is top-tall-signoff-7-own, whose flat timing is in
-runs/flat_timing.rst.
+first runs in runs/own_checks.rst. On this build, run top-tall-diodes-own-1 ran flat timing, slice budgets, clock budget, scan shift, the guard
+diodes and the layout antenna check; the reset check ran in CI, and the IR split, the ADC supply and the
+hand-off checks were last run on the layout before the guard diodes (top-tall-signoff-7-own,
+top-tall-keepout-handoff-1), whose flat timing is in runs/flat_timing.rst.
