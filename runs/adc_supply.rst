@@ -116,3 +116,18 @@ figures as before:
    (2466.92, 6.78) to (2471.92, 1.00)           TopMetal2   22.020     20 um      1.101 mA/um       16 mA/um   6.9%
    drop at u_adc/VDDA: 0.114 mV (solver), limit 12 mV, pass
    adc_supply: PASS (VDDA 0.11 mV, 6.9% of the current limit; VSSA 0.11 mV, 6.9% of the current limit at 22 mA)
+
+Layout with guard diodes (run top-tall-diodes-own-2)
+----------------------------------------------------
+
+``make TOP_VARIANT=tall check-adc-supply`` on the layout of
+``top-tall-diodes-fix-1`` (``6_final.odb``, sha256 3dcd51712e5ea899, the
+database that ``top-tall-diodes-signoff-2`` read) gave the same route and
+figures as before:
+
+::
+
+   segment (um)                                 layer           mA     width          density          limit    use
+   (2466.92, 6.78) to (2471.92, 1.00)           TopMetal2   22.010     20 um      1.100 mA/um       16 mA/um   6.9%
+   drop at u_adc/VDDA: 0.114 mV (solver), limit 12 mV, pass
+   adc_supply: PASS (VDDA 0.11 mV, 6.9% of the current limit; VSSA 0.11 mV, 6.9% of the current limit at 22 mA)

@@ -142,3 +142,56 @@ to ``u_slice3/u_reset_sync.stage1``, and the least hold margin is slice 1's
 result into the merge (``u_slice1/u_control/cand_drift[10]`` to
 ``u_merge/response_drift[26]``). Not run on this layout: the typical corner,
 and the bad-input run, which stands from the first section.
+
+Top with guard diodes (run top-tall-diodes-own-1)
+-------------------------------------------------
+
+``make -k TOP_VARIANT=tall check-flat`` (with the budget, clock and scan
+checks) ran the script on the layouts of ``top-tall-diodes-fix-1`` and
+``slice-diodes-build-1``, with the extraction of their sign-off runs
+``top-tall-diodes-signoff-2`` and ``slice-signoff-8``. It passes, with the
+same worst setup slack as sign-off, and the ADC interface is met at both
+corners::
+
+   mode/corner   setup_wns  setup_tns   hold_wns   hold_tns adc_out_setup adc_out_hold adc_cfg_setup adc_cfg_hold
+   func/slow         0.034      0.000      0.124      0.000        4.784        1.296        5.567        1.132
+   func/fast         3.739      0.000      0.031      0.000        7.099        0.708        7.137        0.124
+   shift/slow        9.923      0.000      0.124      0.000       34.768        1.296       35.551        1.132
+   shift/fast       16.173      0.000      0.031      0.000       37.083        0.708       37.121        0.124
+   flat_timing: PASS (setup WNS 0.034 ns, hold WNS 0.031 ns over 2 modes and 2 corners; ADC interface met)
+
+The least setup margin is in the accumulator, and the least hold margin is
+the write data into each slice's SRAM, inside the slice (0.031 ns, as the
+slice's own sign-off gives it)::
+
+   Worst setup endpoints, func/slow
+       0.034            u_accum/gen_set[1].write_data[31]$_DFF_PN0_/D      u_accum/stage_first[10]$_DFF_PN0_/Q
+       0.043            u_replay/central_data[108]$_DFFE_PN0P_/D           u_replay/row_tag[17]$_DFF_PN0_/Q
+   Worst hold endpoints, func/fast
+       0.031            u_slice0/u_ram/u_sram/A_DIN[0]                     u_slice0/u_lag_sum/ram_write_data[0]$_DFFE_PN0P_/Q
+       (0.031 at the same pin of slices 1, 2 and 3)
+       0.033            u_accum/gen_set[0].tail_row[0]$_DFFE_PN0P_/SCD     u_accum/gen_set[1].tail_row[1]$_DFFE_PN0P_/Q
+
+The least margin of the ADC interface is configuration hold at the fast
+corner, 0.124 ns. Every path across the slice boundary meets timing. The
+table gives the worst slice of each group in func mode.
+
+=============  ==================  ==================
+group          setup, slow         hold, fast
+=============  ==================  ==================
+``bc_*``       4.382 ns, slice 0   0.419 ns, slice 2
+``cfg_*``      4.321 ns, slice 0   0.787 ns, slice 2
+``cmd_*``      4.194 ns, slice 3   0.533 ns, slice 2
+``cand_*``     2.101 ns, slice 0   0.103 ns, slice 0
+scan in        2.132 ns, slice 1   0.528 ns, slice 2
+scan out       5.761 ns, slice 0   0.447 ns, slice 2
+``rst_n``      1.419 ns, slice 0   no hold check
+=============  ==================  ==================
+
+The least setup margin across the boundary is the reset path from ``rst_n``
+to ``u_slice0/u_reset_sync.stage1``, and the least hold margin is slice 0's
+result into the merge (``u_slice0/u_control/cand_drift[3]`` to
+``u_merge/response_drift[3]``). The scan-in hold figure is the worst path of
+the group, which for slice 2 starts at ``scan_in[4]``. Not run on this
+layout: the typical corner, and the bad-input run, which stands from the
+first section.

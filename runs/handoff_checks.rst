@@ -288,3 +288,27 @@ slacks agree with flat timing to a picosecond:
    check_handoff: PASS (gds, lef, liberty, netlist, spef, sdc of siena_slice, siena_acq in build/handoff)
 
 The broken copies were not run again on these views.
+
+Layout with guard diodes (run top-tall-diodes-handoff-1)
+--------------------------------------------------------
+
+``make -j3 TOP_VARIANT=tall handoff`` (about five minutes) and ``make
+TOP_VARIANT=tall check-handoff`` at commit 6b07323, on the layouts of
+``slice-diodes-build-1`` and ``top-tall-diodes-fix-1`` (signed off as
+``slice-signoff-8`` and, SIGNOFF OPEN, ``top-tall-diodes-signoff-2``): all
+28 checks passed. The Liberty models' port slacks agree with flat timing to
+a picosecond:
+
+::
+
+   PASS siena_slice liberty timing slow: 549 port slacks within +0.000 ns (cand_drift[13] hold) of flat timing, limit 0.200 ns
+   PASS siena_slice liberty timing fast: 549 port slacks within +0.000 ns (bc_data[113] setup) of flat timing, limit 0.200 ns
+   PASS siena_acq netlist: 166 ports as the database's signal pins, 136909 instances linked with 4 slices from the slice's netlist
+   PASS siena_acq liberty timing slow: 305 port slacks within +0.000 ns (res_data[38] hold) of flat timing, limit 0.200 ns
+   PASS siena_acq liberty timing fast: 305 port slacks within +0.000 ns (reg_ack setup) of flat timing, limit 0.200 ns
+   PASS siena_acq sdc func: the same slack as the committed SDC (slow setup 0.344, slow hold 0.125, fast setup 3.693, fast hold 0.037 ns)
+   check_handoff: PASS (gds, lef, liberty, netlist, spef, sdc of siena_slice, siena_acq in build/handoff)
+
+The SDC check's slacks come from the hand-off's own session on the
+platform's extraction and are not sign-off's (+0.034 ns setup at the slow
+corner). The broken copies were not run again on these views.

@@ -104,3 +104,24 @@ Release 1.0 (run top-tall-release-own-1)
 The top's VSS drop is about twice ``tall_e``'s (0.168%), worst at
 ``clkbuf_6_36_0_clk_regs`` (2655.6, 869.8 um), in the main channel between
 the slices. It is still well inside the 1.5% of a level.
+
+Layout with guard diodes (run top-tall-diodes-own-2)
+----------------------------------------------------
+
+``make TOP_VARIANT=tall check-ir`` on the layouts of ``slice-diodes-build-1``
+and ``top-tall-diodes-fix-1``, with the reports of ``slice-signoff-8`` and
+``top-tall-diodes-signoff-2``, from ``build/handoff/reports/ir_drop.rpt``:
+
+::
+
+   rail   slice %    top %    sum %  limit %  verdict
+   VDD     0.0490   0.3684   0.4174        3  pass
+   VDDA         -   0.0095   0.0095        3  pass
+   VSS     0.0518   0.3152   0.3670        3  pass
+   VSSA         -   0.0095   0.0095        3  pass
+   ir_split: PASS (slice and top together VDD 0.417%, VSS 0.367%, limit 3.0%; each level within 1.5%)
+
+The top's worst drops are at the root buffers of the register tree,
+``clkbuf_1_0_0_clk_regs`` (VDD, 2655.6, 812.2 um) and ``clkbuf_0_clk_regs``
+(VSS, 2655.6, 808.5 um), in the main channel between the slices. At the
+slices' own supply pins the top drops 0.66 mV on VDD and 0.64 mV on VSS.
