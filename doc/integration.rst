@@ -8,23 +8,23 @@ The south edge carries only the receive ADC's analog inputs and its own supply,
 which feed the ADC macro inside the block and nothing else. The block uses
 every metal layer of the kit, so the chip routes nothing over it.
 
-Every figure below names the run that produced it. The top level as
-laid out is the variant ``tall``, built by make with every default stage:
-routed, given two rounds of the timing ECO and then the antenna stage, with
-an antenna diode beside the gates at every macro edge (run
-``top-tall-diodes-build-1``, with four diodes turned to their rows'
-orientation by the scripted stage of run ``top-tall-diodes-fix-1``). Its full
-sign-off run ``top-tall-diodes-signoff-2`` ended SIGNOFF OPEN, so the block
-is **not signed off** (README, section Status). The slice's run
-``slice-signoff-8`` passed.
+Every figure below names the run that produced it. The top level as laid
+out is the variant ``tall``, built by make with every default stage and the
+flow of commit 7a87d93: routed, given two rounds of the timing ECO and then
+the antenna stage, with an antenna diode beside the gates at every macro edge
+(run ``top-tall-diodes-build-1``, with four diodes turned to their rows'
+orientation by the scripted stage of commit f03bb59, run
+``top-tall-diodes-fix-1``). Its full sign-off run
+``top-tall-diodes-signoff-2`` ended SIGNOFF OPEN, so the block is **not
+signed off** (README, section Status). The slice, built with the same flow
+(run ``slice-diodes-build-1``), passed its sign-off run ``slice-signoff-8``.
 
-Figures that name ``top-tall-signoff-7``, ``top-tall-signoff-7-own``,
-``top-tall-keepout-handoff-1`` or ``slice-signoff-7`` were measured on the
-layouts before the guard diodes (runs ``top-tall-keepout-build-1`` and
-``-2``) and were not measured again on this one. The scripts that place the
-pins, the outline and the macros did not change between the two, while wire
-lengths, slacks, power and IR drop differ (the README's targets table gives
-this layout's).
+Every layout figure below was measured on these layouts: by those two
+sign-off runs, by the own checks of runs ``top-tall-diodes-own-1`` and
+``top-tall-diodes-own-2``, and by the hand-off run
+``top-tall-diodes-handoff-1``. Figures of other kinds name their source, and
+the one estimate of our own, the drop along a supply strap under Supply,
+says so.
 
 Outline and pins
 ----------------
@@ -37,22 +37,23 @@ Outline and pins
      - run
    * - die
      - 5,223.84 x 1,489.32 um (7,779,969 um2), core 5,208.48 x 1,474.20 um
-     - ``top-tall-signoff-7``
+     - ``top-tall-diodes-signoff-2``
    * - the RTL freeze's outline, for comparison
      - 5,223.84 x 1,364.58 um; the block is 124.74 um taller because that
        outline did not route (``signoff/pending``)
      - run record *Top congestion*
    * - placed cells, macros
-     - 28,978 cells of the top's own (522,965 um2), 6 history SRAMs, 10
-       accumulator SRAMs, 4 slices of 26,419 cells each, the ADC
-     - ``top-tall-signoff-7``, ``slice-signoff-7``
+     - 30,176 cells of the top's own (531,616 um2), 6 history SRAMs, 10
+       accumulator SRAMs, 4 slices of 26,677 cells each, the ADC
+     - ``top-tall-diodes-signoff-2``, ``slice-signoff-8``
 
-The pins below are read from the database that ``top-tall-signoff-7`` signed
-off (``layout/final.def``); the floorplan places them, and none has moved
-since ``tall_e``. x is
-measured from the block's west edge. The north pins are 0.2 x 0.72 um and
-alternate between Metal2 and Metal4, and the hand-off LEF
-(``build/handoff/siena_acq/siena_acq.lef``) gives every rectangle.
+The pins below are read from this layout's final DEF by a one-off query (run
+``top-tall-diodes-own-2``); the floorplan places them. x is measured from
+the block's west edge. The north pins
+are 0.2 x 0.72 um and alternate between Metal2 and Metal4, and the hand-off
+LEF (``build/handoff/siena_acq/siena_acq.lef``) gives every rectangle; ``make
+check-handoff`` found its pins as in the database
+(``top-tall-diodes-handoff-1``).
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +109,8 @@ Signals use Metal2 to TopMetal1. The supply grid has Metal1 rails under the
 cells, Metal5 straps over the SRAMs and straps on TopMetal1 and TopMetal2.
 TopMetal2 is the kit's top metal, so no layer is free above the block.
 Sign-off's routing check found no signal net above TopMetal1 and no supply
-above TopMetal2 (``top-tall-signoff-7``), which routed this much wire:
+above TopMetal2 (``top-tall-diodes-signoff-2``), which routed this much
+wire:
 
 .. list-table::
    :header-rows: 1
@@ -116,24 +118,26 @@ above TopMetal2 (``top-tall-signoff-7``), which routed this much wire:
    * - layer
      - signal wire (um)
    * - Metal2
-     - 603,949
+     - 590,652
    * - Metal3
-     - 1,961,866
+     - 1,957,820
    * - Metal4
-     - 408,181
+     - 431,651
    * - Metal5
-     - 1,683,116
+     - 1,717,497
    * - TopMetal1
-     - 83,028
+     - 97,438
    * - all
-     - 4,740,140
+     - 4,795,058
 
 The ADC (``u_adc``) sits at x = 2,401.92 to 2,821.92 um and y = 7.56 to
 268.38 um, against the south edge. Inside the block nothing is placed within
 20 um of it and nothing is routed over it, and its views obstruct every
-layer. A query of the database that ``top-tall-signoff-7`` signed off found
-no instance within 20 um, and no wire over it other than the four analog
-inputs' own routes to its pins. The chip needs no keep-out of its own beyond the block's outline. The
+layer. One-off queries of this layout's final database and DEF
+(``top-tall-diodes-own-2``) found no instance within 20 um, and no wire
+inside its outline other than the four analog inputs' own routes to their
+pins; the wires of its digital pins end at those pins on its north edge. The
+chip needs no keep-out of its own beyond the block's outline. The
 analog inputs and the ADC supply are meant to run straight south to the RF
 front end, as the block's pins are placed for them.
 
@@ -160,7 +164,11 @@ net within reach: 15 um for a gate, 45 um for a macro pin, whose diode stands
 beyond the macro's keep-out. The ADC is a black box without layout, so no
 check on the GDS sees gates behind its pins; its views declare their antenna
 areas. ``make check-antenna-gds`` measures the ratios on the streamed GDS of
-both levels, with the metal and gates inside the macros.
+both levels, with the metal and gates inside the macros. On this layout it
+finds no marker in the slice (``antenna-gds-slice-1``) and, at the top, 8
+gates of 4 top-level cells at ratios of 200.2 to 201.8 against 200 and none
+inside a macro (``antenna-gds-top-2``); those stay open in the project's
+pending list.
 
 Supply
 ------
@@ -179,18 +187,18 @@ touches the core grid.
      - value
      - run
    * - static IR drop, VDD and VSS, top level
-     - 0.25% (3.00 mV) and 0.17% (2.05 mV), limit 1.5% a level
-     - ``top-tall-signoff-7``
+     - 0.368% (4.42 mV) and 0.315% (3.78 mV), limit 1.5% a level
+     - ``top-tall-diodes-signoff-2``
    * - static IR drop, VDD and VSS, slice
      - 0.049% and 0.052%
-     - ``slice-signoff-7``
+     - ``slice-signoff-8``
    * - both levels together
-     - VDD 0.299%, VSS 0.223%, limit 3%
-     - ``top-tall-signoff-7-own`` (``build/handoff/reports/ir_drop.rpt``)
+     - VDD 0.417%, VSS 0.367%, limit 3%
+     - ``top-tall-diodes-own-2`` (``build/handoff/reports/ir_drop.rpt``)
    * - ADC supply route
      - one 20 um TopMetal2 strap a rail, no via, 1.1 mA/um against
-       16 mA/um, 0.11 mV at the ADC against 12 mV
-     - ``top-tall-signoff-7-own`` (``build/handoff/reports/adc_supply.rpt``)
+       16 mA/um, 0.114 mV at the ADC against 12 mV
+     - ``top-tall-diodes-own-2`` (``build/handoff/reports/adc_supply.rpt``)
 
 Note that sign-off holds every strap at its nominal voltage along its whole
 length (its ``ir`` check solves the grid with ideal supplies on the pin
@@ -200,7 +208,7 @@ to that. A strap fed only at its east and west ends is about 2,370 squares
 116 mA below, the middle of the block would drop about 26 mV, against the
 top's 18 mV share. That estimate is ours and no chip-level analysis was run.
 The 12 mV of the ADC supply is counted from the block's south-edge pins, so
-the chip's route to ``VDDA`` and ``VSSA`` adds to the 0.11 mV above.
+the chip's route to ``VDDA`` and ``VSSA`` adds to the 0.114 mV above.
 
 Clock and timing model
 ----------------------
@@ -217,17 +225,17 @@ the block's port registers:
      - mean arrival at port registers (ns)
      - port-register skew (ns)
    * - slow (1.08 V, 125 C)
-     - 3.714
-     - 0.364
+     - 3.664
+     - 0.388
    * - typical (1.2 V, 25 C)
-     - 2.390
-     - 0.220
+     - 2.342
+     - 0.278
    * - fast (1.32 V, -40 C)
-     - 1.661
-     - 0.154
+     - 1.618
+     - 0.215
 
-These are ``top-tall-signoff-7``'s figures, within the 0.5 ns limit at every
-corner. The chip's tree should reach ``clk`` that much earlier than its own
+These are ``top-tall-diodes-signoff-2``'s figures, within the 0.5 ns limit at
+every corner. The chip's tree should reach ``clk`` that much earlier than its own
 registers, in the same way as the block feeds each slice's clock pin by the
 slice's own latency.
 
@@ -243,18 +251,20 @@ mode, each counted from the clock as it reaches the block's port registers.
 ``make check-handoff`` compares the views with flat timing of the same
 netlist and parasitics. On this layout every one of the 305 port slacks of
 the models was within 1 ps of it at the slow and at the fast corner
-(``top-tall-keepout-handoff-1``).
+(``top-tall-diodes-handoff-1``).
 
 The block's ports meet their budgets at every corner in both modes. The
 table gives the least margins in the functional mode, where the budgets are
 tightest. Every output port is driven by a register of the top (``u_regs``,
 ``u_merge``, and the last flop of each scan chain in ``u_accum``), and every
 functional input ends at registers of the top, so no slice lies on those
-paths and sign-off's figures (``top-tall-signoff-7``) are given for them. The
-scan inputs end inside the slices, and the specification asks for the ADC
-interface in flat timing, so those figures come from flat timing over both
-levels with the extracted parasitics of both (``top-tall-signoff-7-own``,
-``scripts/flat_timing.tcl``), which times the slow and fast corners.
+paths and sign-off's figures (``top-tall-diodes-signoff-2``, read from its
+slack tables, which hold the worst path at each endpoint) are given for
+them. The scan inputs end inside the slices, and the specification asks for
+the ADC interface in flat timing, so those figures come from flat timing over
+both levels with the extracted parasitics of both
+(``top-tall-diodes-own-1``, ``scripts/flat_timing.tcl``), which times the
+slow and fast corners.
 
 .. list-table::
    :header-rows: 1
@@ -264,32 +274,35 @@ levels with the extracted parasitics of both (``top-tall-signoff-7-own``,
      - least hold margin
    * - outputs (``reg_ack``, ``reg_rdata``, ``res_valid``, ``res_data``,
        ``scan_out``)
-     - 2.552 ns, ``res_data[27]``, slow
-     - 0.207 ns, ``scan_out[6]``, fast (0.209 ns at ``reg_rdata[8]``)
+     - 2.410 ns, ``res_data[27]``, slow
+     - 0.225 ns, ``scan_out[2]``, fast (0.289 ns at ``res_data[33]``)
    * - functional inputs (``reg_*``, ``trig_sof``, ``res_ready``)
-     - 0.933 ns, ``reg_req``, slow
-     - 0.074 ns, ``reg_wdata[24]``, fast
+     - 1.280 ns, ``reg_req``, slow
+     - 0.062 ns, ``reg_wdata[5]``, fast
    * - scan inputs into the slices (flat)
-     - 2.082 ns, ``scan_in[3]`` into slice 1, slow
-     - 0.468 ns, ``scan_in[0]`` into slice 0, fast
+     - 2.132 ns, ``scan_in[3]`` into slice 1, slow
+     - 0.528 ns, ``scan_in[4]`` into slice 2, fast
    * - ADC data out (``u_adc/dout``) to the capture registers (flat)
-     - 4.884 ns, slow
-     - 0.883 ns, fast
+     - 4.784 ns, slow
+     - 0.708 ns, fast
    * - configuration registers to the ADC (``u_adc/cfg``, flat)
-     - 5.158 ns, slow
-     - 0.162 ns, fast
+     - 5.567 ns, slow
+     - 0.124 ns, fast
 
 The ADC interface therefore meets setup and hold at both corners, with the
 least margin on configuration hold at the fast corner.
 
-The block's own timing is still open (``top-tall-signoff-7``). Setup misses
-by 0.038 ns at the slow corner on 1 endpoint, in the candidate merge
-(``u_merge/pair_low_mag[31]`` to ``u_merge/peak_sum[19]``). Hold misses by
-0.037 ns at the typical corner and 0.098 ns at the fast corner at one
-accumulator replay register, on its scan input from ``u_accum/replay_row[46]``
-to ``replay_row[47]``, and at the fast corner also on its data input
-(0.047 ns). Hold passes at the slow corner. Flat timing over both levels finds the same worst
-slacks (``top-tall-signoff-7-own``).
+The block's own setup and hold are met (``top-tall-diodes-signoff-2``).
+The least setup margin is 0.034 ns at the slow corner, in the accumulator
+(``u_accum/stage_first[10]`` to ``u_accum/gen_set[1].write_data[31]``).
+Hold passes by 0.124, 0.099 and 0.033 ns at the slow, typical and fast
+corners; the least is the scan input of an accumulator tail register
+(``u_accum/gen_set[1].tail_row[1]`` to ``gen_set[0].tail_row[0]``). Flat
+timing over both levels finds setup +0.034 ns and hold +0.031 ns, the hold
+inside each slice at its SRAM's ``A_DIN[0]`` (``top-tall-diodes-own-1``),
+as the slice's own sign-off does (``slice-signoff-8``). Slew is still over
+the limit at nine pins at the slow corner and at one SRAM address pin at the
+typical and fast corners (README, section Status).
 
 Power
 -----
@@ -305,22 +318,22 @@ back-to-back frames) at the typical corner with the routed parasitics.
      - run
    * - whole block
      - 165.7
-     - ``top-tall-signoff-7``
+     - ``top-tall-diodes-signoff-2``
    * - the four slices
      - 4 x 20.7
-     - ``slice-signoff-7``
+     - ``slice-signoff-8``
    * - the ADC, on ``VDDA``
      - 26.4 (22 mA at 1.2 V, the sign-off limits' fixed figure)
-     - ``top-tall-signoff-7``
+     - ``top-tall-diodes-signoff-2``
    * - the 16 SRAMs
      - 14.7
-     - ``top-tall-signoff-7`` (``power/instances.tsv``)
+     - ``top-tall-diodes-signoff-2`` (``power/instances.tsv``)
    * - the top's own cells, clock tree included
      - 41.9
-     - ``top-tall-signoff-7`` (``power/instances.tsv``)
+     - ``top-tall-diodes-signoff-2`` (``power/instances.tsv``)
    * - leakage of the top's cells and SRAMs
      - 0.015
-     - ``top-tall-signoff-7`` (``power/instances.tsv``)
+     - ``top-tall-diodes-signoff-2`` (``power/instances.tsv``)
 
 ``VDD`` therefore carries 139.3 mW, about 116 mA at 1.2 V. The activity
 comes from a simulation without cell delays, so glitch power is left out,
@@ -359,7 +372,7 @@ gate. There are eight chains:
 
 A full load therefore takes 2,089 shift cycles, 83.6 us at 40 ns. The chain
 lengths and a shift simulation of the routed netlists come from
-``top-tall-signoff-7-own``. Only shift was simulated. No capture pattern
+``top-tall-diodes-own-1``. Only shift was simulated. No capture pattern
 exists and none was run.
 
 What was run
@@ -371,27 +384,36 @@ What was run
    * - run
      - what
      - result
-   * - ``slice-signoff-7``
+   * - ``slice-signoff-8``
      - full sign-off of the slice
-     - SIGNOFF PASS
-   * - ``top-tall-signoff-7``
+     - SIGNOFF PASS, 29 checks
+   * - ``top-tall-diodes-signoff-2``
      - full sign-off of the top (``tall``, built by make with every default
-       stage)
-     - SIGNOFF OPEN with 25 checks passed, among them routing, DRC on the
-       kit's main rules, LVS, the clock checks, IR, equivalence and the
-       gate-level runs. Slack, electrical (6 SRAM input pins over slew),
-       antenna (1 net), mutants (25 of 30) and the die area goal are open.
-   * - ``top-tall-signoff-7-own``
-     - scan shift, reset to known values, flat timing over both levels, slice
-       budgets, clock report, IR split and ADC supply route
-     - Scan, reset, IR split and ADC supply pass. Flat timing fails as
-       sign-off does, and in it the ADC interface meets setup and hold at
-       both corners (0.162 ns at the least). The slice budgets and the clock report fail (26 of 33
-       clock budget groups over at the slow corner).
-   * - ``top-tall-keepout-handoff-1``
+       stage, then the scripted diode stage)
+     - SIGNOFF OPEN with 27 checks passed, among them slack at every corner,
+       routing, DRC on the kit's main rules, LVS, antenna, the clock checks,
+       IR, equivalence and the gate-level runs. Electrical (slew: 9 pins at
+       the slow corner, 1 SRAM address pin at the typical and fast
+       corners), mutants (25 of 30) and the die area goal are open.
+   * - ``top-tall-diodes-own-1``
+     - flat timing over both levels, slice budgets, clock report, scan
+       shift, the guard diodes and the layout antenna check
+     - Flat timing passes (setup +0.034 ns, hold +0.031 ns), and in it the
+       ADC interface meets setup and hold at both corners (0.124 ns at the
+       least). Scan shift and the guard diodes pass. The slice budgets fail
+       (``cand_*`` of slice 0, scan and reset of all four) and so does the
+       clock report (25 of 33 clock budget groups over at the slow corner).
+       The layout antenna check finds the slice clean and 8 gates of the top
+       over the ratio (open).
+   * - ``top-tall-diodes-own-2``
+     - IR split, ADC supply route, broadcast stages, the ADC views' check,
+       reset to known values (on the RTL), and one-off queries of the ADC
+       keep-out and the pin positions
+     - all pass
+   * - ``top-tall-diodes-handoff-1``
      - hand-off views of both levels (``make handoff``) and their check
        (``make check-handoff``)
-     - the check passes
+     - the check passes, 28 checks
 
 Not run: any chip-level analysis (timing with the hand-off views, IR with
 the chip's grid, electromigration of ``VDD`` and ``VSS`` under the chip's

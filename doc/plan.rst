@@ -497,17 +497,18 @@ quarter of the strip.
    * - stage
      - worst slack, slow corner
    * - bank to register row (history)
-     - +0.209 ns
+     - +0.273 ns
    * - register row to central register
-     - +1.312 ns
+     - +1.968 ns
    * - central register to wing register
-     - +4.409 ns
+     - +4.232 ns
    * - wing register to slice input
-     - +4.952 ns
+     - +4.382 ns
 
 The slacks are flat, with both levels' netlists and sign-off's extraction,
-in func (``scripts/broadcast_stages.tcl`` on the layout of run
-``top-tall-signoff-7``).
+in func (``scripts/broadcast_stages.tcl``, run ``top-tall-diodes-own-2``, on
+the layouts signed off as ``top-tall-diodes-signoff-2`` and
+``slice-signoff-8``).
 
 Widths and the full-scale case
 ------------------------------
@@ -1084,15 +1085,16 @@ south-edge pin to the macro's pin on the same layer.
      - drop
    * - VDDA
      - TopMetal2, 20 um wide, 13.56 um long, no via
-     - 1.101 mA/um at 22.02 mA (6.9% of 16 mA/um)
+     - 1.100 mA/um at 22.01 mA (6.9% of 16 mA/um)
      - 0.114 mV
    * - VSSA
      - TopMetal2, 20 um wide, 13.56 um long, no via
-     - 1.101 mA/um at 22.02 mA (6.9% of 16 mA/um)
+     - 1.100 mA/um at 22.01 mA (6.9% of 16 mA/um)
      - 0.114 mV
 
-The figures are those of the layout of run ``top-tall-signoff-7`` (``make
-own-checks``, run ``top-tall-signoff-7-own``), the same as release 1.0's.
+The figures are those of the layout signed off as
+``top-tall-diodes-signoff-2`` (``make check-adc-supply``, run
+``top-tall-diodes-own-2``).
 
 Timing budgets
 --------------

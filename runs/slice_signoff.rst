@@ -137,15 +137,6 @@ ae9c2d4 (wire values fitted to the extraction, antenna diodes ahead of the
 repairs) in the third build folder, and ``make signoff-slice`` was run on it
 (run slice-antenna-first-1). Excerpt of its output::
 
-
-With the fifth pass's global route
-----------------------------------
-
-The slice was rebuilt from its tree by the global-route stage of commit
-ae9c2d4 (wire values fitted to the extraction, antenna diodes ahead of the
-repairs) in the third build folder, and ``make signoff-slice`` was run on it
-(run slice-antenna-first-1). Excerpt of its output::
-
   PASS  lock         2 of 2 items passed, 0 s
   PASS  design       14 of 14 items passed, 1 s
   PASS  size         2 of 2 items passed, 4 s
@@ -249,7 +240,9 @@ kit's ratio in the GDS while sign-off's antenna check passes.
 ``flow/tcl/diodes.tcl`` now puts a diode beside each SRAM input that no tie
 cell drives and beside each gate that an input port drives, before global
 routing. Built with ``make final-slice abstract-slice`` from an empty build
-folder (8 threads), the slice got 260 such diodes (44 SRAM inputs, 216 port
+folder (8 threads) with the flow of commit 7a87d93 (make's content hashes of
+every stage input under ``build/stamps`` equal that commit's files), the
+slice got 260 such diodes (44 SRAM inputs, 216 port
 loads, most of them the tree stage's hold buffers at the pins), and 6 more
 after the repairs at global route. The final stage's check found every
 guarded pin within reach: the farthest diode is 24.86 um from its SRAM pin,

@@ -3,12 +3,12 @@
 # free site, and their nets routed again (flow/tcl/diodes.tcl,
 # move_stray_diodes)
 #
-# The diodes that commit 363f0a8 added after the repairs at global route kept
-# the orientation R0 in rows of MX: their rails met the next row's, a short
-# from VDD to VSS and supply pins cut off from the grid (run
-# top-tall-diodes-signoff-1). The diodes now take their row's orientation
-# when they are made, and this stage finds nothing to do in a build that
-# did so.
+# The diodes that the flow of commit 7a87d93 added after the repairs at
+# global route kept the orientation R0 in rows of MX: their rails met the
+# next row's, a short from VDD to VSS and supply pins cut off from the grid
+# (run top-tall-diodes-signoff-1). The diodes now take their row's
+# orientation when they are made, and this stage finds nothing to do in a
+# build that did so.
 
 source flow/tcl/open.tcl
 set ::clock_tree_built 1
