@@ -409,7 +409,10 @@ What was run
      - IR split, ADC supply route, broadcast stages, the ADC views' check,
        reset to known values (on the RTL), and one-off queries of the ADC
        keep-out and the pin positions
-     - all pass
+     - IR split, ADC supply, ADC views and reset pass. The four broadcast
+       stages meet setup at the slow corner (+0.273 ns at the least). The
+       queries found no instance within 20 um of the ADC, no wire inside it
+       but the analog inputs' own, and the pins as in the table above.
    * - ``top-tall-diodes-handoff-1``
      - hand-off views of both levels (``make handoff``) and their check
        (``make check-handoff``)
